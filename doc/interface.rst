@@ -1,0 +1,562 @@
+Interface specification
+=======================
+
+The engine sits between the memory controller of one DDR5 subchannel and the
+encryption engine. Every 64 B line written inside the protected window leaves
+with an 8-bit write counter and a 56-bit tag in the 64 ECC bits that the
+controller's code leaves free, and every line read back is checked against them
+before it is passed on. The tag is a keyed Keccak-p[1600, 12] of the line's
+address, ciphertext, counter and its region's epoch. A region table of 2,048
+entries keeps, for each 1 MiB region, a 24-bit epoch and a 40-bit digest (the
+sum of its line counters in that epoch), so that a line rolled back to an older
+authentic copy is found when its region is swept. When a counter wraps, a
+refresh sequencer sweeps the region, checks every line and re-tags it under the
+next epoch.
+
+This document states what is seen at the ports and registers. The pipeline
+that produces it is described in the plan.
+
+Ports
+-----
+
+Every data interface is valid/ready. A transfer happens on a rising edge of
+``clk_core`` at which valid and ready are both high. A source that raises valid
+holds it and its payload unchanged until the transfer, except across a reset
+of its own domain. The engine's ready and valid outputs come straight from
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``clk_ring``
+     - in
+     - 1
+     - register ring clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous at the pin
+   * - ``mc_rd_valid``, ``mc_rd_ready`` (out)
+     - in
+     - 1
+     - read return from the controller
+   * - ``mc_rd_addr``
+     - in
+     - 30
+     - line address
+   * - ``mc_rd_data``
+     - in
+     - 512
+     - ciphertext
+   * - ``mc_rd_ecc``
+     - in
+     - 64
+     - {counter[7:0], tag[55:0]} as stored
+   * - ``mc_rd_tag``
+     - in
+     - 8
+     - read identifier (demand) or staging slot in bits [5:0] (refresh)
+   * - ``mc_rd_refresh``
+     - in
+     - 1
+     - the return answers a refresh request
+   * - ``mc_wr_valid``, ``mc_wr_ready`` (in)
+     - out
+     - 1
+     - write to the controller
+   * - ``mc_wr_addr``, ``mc_wr_data``, ``mc_wr_ecc``
+     - out
+     - 30, 512, 64
+     - line address, ciphertext, {counter, tag}
+   * - ``mc_rf_valid``, ``mc_rf_ready`` (in)
+     - out
+     - 1
+     - refresh read request
+   * - ``mc_rf_addr``, ``mc_rf_tag``
+     - out
+     - 30, 6
+     - line address, staging slot
+   * - ``ee_wr_valid``, ``ee_wr_ready`` (out)
+     - in
+     - 1
+     - write from the encryption engine
+   * - ``ee_wr_addr``, ``ee_wr_data``
+     - in
+     - 30, 512
+     - line address, ciphertext
+   * - ``ee_wr_ctr``, ``ee_wr_epoch``
+     - in
+     - 8, 24
+     - counter and epoch that the last read of the line returned
+   * - ``ee_wr_done``
+     - out
+     - 1
+     - one-cycle pulse: a write taken on ``ee_wr`` has been accepted by the controller or discarded
+   * - ``ee_wr_done_addr``
+     - out
+     - 30
+     - line address of that write
+   * - ``ee_rd_valid``, ``ee_rd_ready`` (in)
+     - out
+     - 1
+     - verified read to the encryption engine
+   * - ``ee_rd_addr``, ``ee_rd_data``
+     - out
+     - 30, 512
+     - line address, ciphertext (all zero on a tag mismatch)
+   * - ``ee_rd_ctr``, ``ee_rd_epoch``
+     - out
+     - 8, 24
+     - counter found in the line, epoch that the check used
+   * - ``ee_rd_tag``
+     - out
+     - 8
+     - ``mc_rd_tag`` of the return
+   * - ``ee_rd_status``
+     - out
+     - 2
+     - 0 ok, 1 tag mismatch, 2 address outside the window (3 is never sent)
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 16, 1
+     - register ring input, on ``clk_ring``
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 16, 1
+     - register ring output, on ``clk_ring``
+   * - ``ring_node_id``
+     - in
+     - 5
+     - static strap, this engine's ring address
+   * - ``irq_fault``
+     - out
+     - 1
+     - integrity-fault interrupt, level, on ``clk_core``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - scan test controls, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chains
+
+Addresses
+---------
+
+Line addresses are 30 bits wide and cover the subchannel's 64 GiB. The
+protected window is the 2 GiB whose line addresses have bits [29:25] equal to
+the committed window base. Inside it, bits [24:14] give the region (2,048
+regions of 16,384 lines) and bits [13:0] the line in its region. The region
+table entry of region r is word r[10:3] of bank r[2:0]. An entry holds the
+epoch in bits [63:40] and the digest in bits [39:0].
+
+Tag
+---
+
+The tag is computed over a 1,088-bit block absorbed into the all-zero
+Keccak state, followed by rounds 12 to 23 of Keccak-f[1600], with the usual
+little-endian bit order (block bit 64i + j is bit j of lane i). The tag is
+bits [55:0] of lane 0 of the final state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block bits
+     - content
+   * - 255:0
+     - MAC key
+   * - 767:256
+     - ciphertext, ``data[511:0]``
+   * - 797:768
+     - line address
+   * - 799:798
+     - zero
+   * - 807:800
+     - counter
+   * - 831:808
+     - epoch
+   * - 832
+     - one
+   * - 1086:833
+     - zero
+   * - 1087
+     - one
+
+A line is authentic when its ECC field holds the counter c and the tag of
+(key, address, c, epoch, data) under the epoch that the engine expects for it.
+
+Demand reads
+------------
+
+Every return with ``mc_rd_refresh`` low is passed to ``ee_rd`` in the order in
+which ``mc_rd`` accepted it. A line outside the window is passed with status 2,
+its data unchanged, and counter and epoch zero. A line inside the window is
+checked under its expected epoch (see Refresh) with the counter taken from its
+ECC field. On a match it is passed with status 0. On a mismatch the data field
+is all zero, the status is 1, and a fault of kind 1 is logged with the line's
+address. ``ee_rd_addr``, ``ee_rd_tag`` and ``ee_rd_ctr`` repeat the return's
+address, identifier and counter field in every case, and ``ee_rd_epoch`` is
+the epoch used for the check.
+
+On an idle engine ``ee_rd_valid`` rises at most 15 rising edges after the edge
+that accepted the return (14 in the present pipeline). ``mc_rd_ready`` falls
+only while the read queue is full (the encryption engine holding
+``ee_rd_ready`` low), while the engine has no valid key, and during a core
+reset.
+
+Demand writes
+-------------
+
+Writes are taken in order. Let C be the line's expected epoch (the region's
+epoch, or the next one for a line that a running refresh has already
+re-tagged), c the write's ``ee_wr_ctr`` and e its ``ee_wr_epoch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - outside the window
+     - forwarded unchanged with ECC field zero, no table change
+   * - e = C, c < 255
+     - stored with counter c + 1, tagged under C, digest of C plus one
+   * - e < C
+     - stored with counter 1, tagged under C, digest of C plus one
+   * - e = C, c = 255, no refresh running
+     - a wrapping write: stored with counter 0 tagged under C + 1, and a
+       refresh of the region starts (see Refresh)
+   * - e = C, c = 255, C = 2^24 − 1
+     - discarded, fault of kind 4 (epoch exhausted)
+   * - e > C
+     - discarded, fault of kind 5 (epoch ahead)
+
+The digest is kept modulo 2^40. Each write taken on ``ee_wr`` gives one
+``ee_wr_done`` pulse, with its address, once the controller has accepted the
+line on ``mc_wr`` or the engine has discarded it. The pulses come in the order
+of ``ee_wr``. ``ee_wr_ready`` is low while the engine is disabled or has no
+valid key, while the write queue is full, and while a write waits (see
+Refresh). A waiting write holds the port, so later writes wait behind it.
+
+Refresh
+-------
+
+One refresh runs at a time. It moves one region from epoch E to E + 1. It is
+started by a wrapping write of line w, which is the first line of the new
+epoch, or by a sweep request from the ring, which has no such line. The sweep
+starts at line w + 1 (line 0 for a sweep request) and runs through the region
+in address order, wrapping at its end, over every line but w.
+
+Each swept line is requested on ``mc_rf`` with the staging slot (sweep index
+modulo 64) as ``mc_rf_tag``. At most 64 lines are in flight. Returns may come in
+any order, with ``mc_rd_refresh`` high and the slot in ``mc_rd_tag[5:0]``, and
+never appear on ``ee_rd``. Each returned line is checked under E with its own
+counter, and re-tagged under E + 1 with counter 0. A line that passes is
+written back on ``mc_wr`` with ECC field {0, new tag}, and its counter is added
+to the sweep sum. A line that fails is logged as a fault of kind 2, adds
+nothing and is not written back, so it keeps failing under E + 1. Write-backs
+leave in sweep order, interleaved with demand writes.
+
+During the sweep each line of the region is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - lines
+     - expected epoch
+   * - new
+     - swept lines whose write-back the controller has accepted, failed lines
+       once all lines before them are new, and w from the edge at which its
+       own write is accepted
+     - E + 1
+   * - window
+     - requested on ``mc_rf`` and not yet new
+     - E
+   * - old
+     - not yet requested
+     - E
+
+A demand read takes the expected epoch of its line at the edge that accepts
+the return. The region's entry is held by the sequencer while the refresh runs,
+as an old digest (starting from the entry's digest) and a new digest (starting
+at zero). A demand write of an old line adds to the old digest, and one of a
+new line to the new digest. A demand write of a window line waits until the
+line is new. A wrapping write of an old line waits the same
+way, and is then a write of a new line with an older epoch (counter 1). A
+wrapping write of a new line, or of a line in another region, waits until the
+refresh ends and then starts the next refresh. The sequencer requests no line
+for which a demand write is in the engine and not yet accepted by the
+controller.
+
+The wrapping line w adds 255 to the sweep sum. When every line is new, the
+sweep sum is compared with the old digest. A difference logs a fault of kind 3
+with the region's first line address, and means that a line of the region was
+rolled back and has already been re-tagged, so the whole region must be
+treated as lost. In either case the entry becomes {E + 1, new digest}. A sweep
+request or a wrap that would take the epoch past 2^24 − 1 logs a fault of kind
+4 and starts nothing.
+
+The refresh takes at most one MAC slot in four while demand waits and every
+slot when none does. A line written more than 256 times during one refresh of
+its region holds the write port until that refresh ends.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a demand return of a window line and that line's write-back
+     - checked under E if returned before the write-back is accepted (the
+       controller's order rule makes this the only case), under E + 1 after
+   * - a read of w during its own refresh
+     - under E until its write is accepted on ``mc_wr``, under E + 1 after
+   * - two writes of one region in adjacent slots
+     - both are counted, the digest rises by two
+   * - a demand write and a refresh request of one line
+     - the request waits until the write is accepted by the controller
+   * - a wrap while a refresh runs
+     - the wrapping write waits as stated in Refresh
+   * - a sweep request while a refresh runs or a wrapping write waits
+     - held (``STATUS.sweep_pending``) until the refresh ends and the waiting
+       write has started its own, then started
+   * - a sweep request and a wrapping write in the same cycle
+     - the write starts its refresh first
+   * - a commit during traffic
+     - waits until the engine is disabled and idle, traffic goes on under the
+       old key meanwhile
+   * - demand writes and refresh write-backs on ``mc_wr``
+     - interleaved, the order between the two streams is free
+
+Register ring
+-------------
+
+The ring runs on ``clk_ring``. Each node passes every word from
+``ring_in_*`` to ``ring_out_*`` one ``clk_ring`` cycle later. A frame is a
+header word, marked by ``ring_in_frame`` high, followed by exactly one data
+word with ``ring_in_frame`` low. Words that follow no header are idle and are
+passed on unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - 15:14
+     - operation: 0 write request, 1 read request, 2 write done, 3 read done
+   * - 13:9
+     - node address
+   * - 8
+     - zero
+   * - 7:0
+     - register address
+
+A request whose node address equals ``ring_node_id`` is carried out. The node
+sets the operation to done, and a read replaces the data word with the
+register's value (zero for an address without a readable register). Writes to
+unmapped addresses are ignored. Other frames pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00 to 0x0F
+     - ``KEY0`` to ``KEY15``
+     - write
+     - key bits [16i + 15:16i], read as zero
+   * - 0x10
+     - ``BASE``
+     - read/write
+     - [4:0] window base (line address bits [29:25])
+   * - 0x11
+     - ``CTRL``
+     - read/write
+     - [0] enable, [1] interrupt enable
+   * - 0x12
+     - ``CMD``
+     - write
+     - [0] commit, [1] sweep, [2] fault clear, read as zero
+   * - 0x13
+     - ``SWEEP``
+     - read/write
+     - [10:0] region to sweep
+   * - 0x14
+     - ``STATUS``
+     - read
+     - [0] key valid, [1] commit pending, [2] commit refused, [3] sweep
+       pending, [4] refresh running, [5] idle, [6] clearing, [7] epoch
+       exhausted
+   * - 0x15
+     - ``FAULT_COUNT``
+     - read
+     - faults since the last fault clear, saturating at 0xFFFF
+   * - 0x16
+     - ``FAULT_KIND``
+     - read
+     - [2:0] kind of the first fault since the last clear
+   * - 0x17, 0x18
+     - ``FAULT_ADDR0``, ``FAULT_ADDR1``
+     - read
+     - line address of the first fault, bits [15:0] and [29:16]
+   * - 0x19
+     - ``KEY_WRITTEN``
+     - read
+     - one bit for each key word written since the last commit
+
+Fields without a stated meaning read as zero. ``STATUS``, ``FAULT_*`` show the
+core's state as it was at most 16 ``clk_ring`` cycles before the read.
+
+Commit
+~~~~~~
+
+The core's key and window base are loaded only by a commit. Software writes
+all 16 key words and ``BASE``, clears ``CTRL.enable`` and writes
+``CMD.commit``. A commit with ``KEY_WRITTEN`` not all ones is refused and sets
+``STATUS.commit_refused``. Otherwise ``STATUS.commit_pending`` is set, and the
+core waits until it is disabled and idle (no transfer inside, no refresh
+running, no write waiting). It then loads the 256-bit key and the base in one
+cycle, clears the region table to {0, 0} (256 cycles), clears the fault state
+of the sweep, and sets the key-valid bit. When the ring sees the commit done,
+it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and clears
+``STATUS.commit_pending``, so the same key cannot be committed again without
+being written again. Writes to ``CTRL.enable`` are ignored while a commit is
+pending. Traffic resumes when software sets ``CTRL.enable``. After a commit
+every line of the window counts as counter 0 in epoch 0, so the encryption
+engine initializes the window by writing it.
+
+Sweep request and fault clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CMD.sweep`` requests a refresh of region ``SWEEP`` and sets
+``STATUS.sweep_pending`` until the core starts it. A second ``CMD.sweep`` while
+one is pending is ignored. ``CMD.fault clear`` clears ``FAULT_COUNT``, the
+first fault's kind and address, and ``STATUS.epoch_exhausted``.
+
+Faults and interrupt
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cause
+     - address logged
+   * - 1
+     - tag mismatch on a demand read
+     - the line
+   * - 2
+     - a swept line failed its check
+     - the line
+   * - 3
+     - digest fault at the end of a refresh
+     - the region's first line
+   * - 4
+     - epoch exhausted (a wrap or a sweep at epoch 2^24 − 1)
+     - the line, or the region's first line for a sweep
+   * - 5
+     - a write whose epoch is ahead of its line's
+     - the line
+
+``irq_fault`` is high while ``FAULT_COUNT`` is not zero and
+``CTRL.interrupt_enable`` is set. It is a ``clk_core`` output.
+
+Resets
+------
+
+Each reset is asserted low for at least its minimum length with both clocks
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - cleared
+     - kept
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - every core register, the key-valid bit, the core's key and base copies,
+       the refresh state, the fault log, every transfer inside the core
+     - SRAM contents, the ring's registers
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles
+     - every ring register (key words, ``BASE``, ``CTRL``, ``SWEEP``,
+       pending commit and sweep), the frame in the node
+     - the core's key and base copies, the key-valid bit, traffic
+
+A core reset takes effect at the third ``clk_core`` edge after
+``rst_core_n`` falls and ends at the third edge after it rises. From then
+until a commit completes, ``mc_rd_ready`` and ``ee_wr_ready`` are low and
+every valid output of the core is low. Transfers inside the core are dropped,
+including one whose valid was raised and not yet taken. The integrity state is
+forgotten, so the engine accepts no traffic until a fresh key is committed
+(which clears the table) and the window is initialized by writes. A commit
+that was pending in the ring at a core reset is carried out after the reset,
+with the key that the ring still holds.
+
+A ring reset takes effect at the third ``clk_ring`` edge after
+``rst_ring_n`` falls and ends at the third edge after it rises.
+``ring_out_frame`` is low in between, and frames whose header reaches the node
+earlier are dropped. The core keeps its key and base, so traffic continues.
+A reset of either side in any cycle of a commit leaves the core with the old
+key or the new one, never a mix. A commit cut off by a ring reset before the
+core loaded the key leaves the old one; the ring then has no key words.
+
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are held low in functional operation. With
+``test_mode`` high the SRAMs are disabled and each wrapper returns its own
+write data, the ring registers are clocked from ``clk_core`` through their
+scan group, and resets come straight from the pins. Scan chains and groups are
+listed with the hand-off views.
+
+Rules for the neighbours
+------------------------
+
+The engine's behaviour above holds when the neighbours keep these rules.
+
+1. The controller returns every read of a line that it accepted before a
+   write of that line (refresh reads and write-backs included) before it
+   accepts that write, and returns every read that it accepted.
+2. A refresh return carries the slot that its request sent, in
+   ``mc_rd_tag[5:0]``, with ``mc_rd_refresh`` high.
+3. The encryption engine writes a line at most once for each read of it,
+   with the counter and epoch that the read returned (both zero for a line it
+   has not read since the last commit).
+4. The encryption engine issues no read of a line to the controller while
+   its write of that line has not been reported by ``ee_wr_done``.
+5. The encryption engine takes every ``ee_rd`` transfer within a bounded time
+   and never makes ``ee_rd_ready`` wait for an ``ee_wr`` transfer. Otherwise a
+   write that waits for a window line can hold ``ee_wr`` while the read queue
+   fills and the line's refresh return cannot arrive.
+6. ``ring_node_id``, ``test_mode`` and ``scan_en`` are static in functional
+   operation.
+
+Performance
+-----------
+
+With three rounds a pass, the MAC finishes one line every 4 cycles, 13.6 GB/s
+at 850 MHz, shared by reads, writes and the refresh. The throughput figure
+counts demand lines between the first and the last completion of a sustained
+mix with no refresh and no back-pressure. Read-verify latency is counted from
+the edge that accepts ``mc_rd`` to the edge at which ``ee_rd_valid`` rises, on
+an idle engine, and is at most 15 cycles.
