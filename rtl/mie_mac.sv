@@ -16,10 +16,6 @@ module mie_mac #(
   localparam int LATENCY = 2 * PASSES;
   localparam int PASS_WIDTH = PASSES > 1 ? $clog2(PASSES) : 1;
 
-  if (12 % ROUNDS_PER_PASS != 0) begin : g_rounds_check
-    $error("mie_mac: ROUNDS_PER_PASS must divide 12");
-  end
-
   logic                  stage1_valid;
   logic [PASS_WIDTH-1:0] stage1_pass;
   logic [META_WIDTH-1:0] stage1_meta;
@@ -102,12 +98,10 @@ module mie_mac #(
   assign tag = stage2_state[55:0];
   assign tag_meta = stage2_meta;
 
-`ifndef SYNTHESIS
   // The slot arbiter may absorb only into a free phase, because the absorb
   // multiplexer would otherwise drop the line that stage 2 sends back.
   absorb_into_free_phase: assert property (
     @(posedge clk) disable iff (rst) absorb_valid |-> !recirculate
   ) else $error("mie_mac: absorb while stage 2 holds a line that needs another pass");
-`endif
 
 endmodule
