@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Each fault found is listed below with
+the change made and the test or run that covers it. A second reading of the
+plan added the cases from row 14 on. The covering tests are named by their
+bench run (``+test=NAME``), protocol model or flow script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Counters kept across a refresh make a uniform rewrite of one region
+       wrap all its lines in one pass, each wrap costing a sweep, so writes
+       fall to about 105 MB/s.
+     - high
+     - Counters restart at zero in every epoch. ``ee_rd`` returns the epoch
+       and ``ee_wr`` carries it back, and a write with an older epoch stores
+       counter 1.
+     - message model; bench ``refresh`` (rewrites lines past 255 and checks
+       the digest). A full 257-fold rewrite of a region does not fit the
+       bench's time budget and is not run.
+   * - 2
+     - A wrapping write that waits for its line blocks the sweep that would
+       make the line new, since ``ee_wr_ready`` cannot depend on
+       ``ee_wr_ctr`` within the port budgets.
+     - high
+     - A waiting write takes no slot, table change or tag. A wrapping write
+       of an old line waits until the line is new and then needs no second
+       refresh.
+     - message model (deadlock check); bench ``refresh`` (two lines of one
+       region at 255)
+   * - 3
+     - Two writes of one region in slots one cycle apart read the same
+       digest from the single-port SRAM, and one increment is lost.
+     - high
+     - One-entry write buffer per bank with address compare and forwarding.
+     - pipeline model (and its variant without forwarding, which fails);
+       bench ``collisions``
+   * - 4
+     - A read of the wrapping line during its own refresh is checked under
+       the old epoch against a tag made under the new one.
+     - high
+     - The wrapping line is new from the edge at which the controller
+       accepts its write.
+     - bench ``refresh`` (reads of the wrapping line before and after its
+       write is accepted)
+   * - 5
+     - A line written twice without a read repeats its counter, and the
+       digest moves off the counter sum.
+     - high
+     - The interface requires one write of a line for each read of it.
+     - interface rule 3; bench assertion on its encryption-engine model
+   * - 6
+     - A core reset alone during a refresh leaves a region split between two
+       epochs and loses the held digests.
+     - high
+     - A core reset forgets the integrity state. No traffic is taken until a
+       fresh key is committed, the table cleared and the window written.
+     - bench ``reset_core``
+   * - 7
+     - Key and base used live from the ring domain give a zero key after a
+       ring reset and a mix of two keys during a key write.
+     - high
+     - Core copies loaded by one synchronized commit while the engine is
+       disabled and idle, kept through a ring reset, with a key-valid bit
+       that holds the ports not ready.
+     - bench ``reset_ring`` and ``reset_both`` (a reset in each cycle of a
+       commit); crossings check
+   * - 8
+     - Writing back a failing line with a valid new tag, or its complement,
+       lets an attacker pass a forged line.
+     - high
+     - A line that fails its check is not written back.
+     - bench ``attack``
+   * - 9
+     - Scan enable on the group gates' test pins passes every edge to all
+       four groups and removes the stagger.
+     - high
+     - Group gates have their test enable tied low. Their enable is the
+       phase decode in shift, and the phase counter runs on the ungated
+       trunk, off the chains, cleared while ``scan_en`` is low.
+     - scan shift simulation; stagger-slot script at SS and FF
+   * - 10
+     - A staging SRAM turned by 90 degrees puts its M4 pins on a horizontal
+       edge, where vias reach only every other pin.
+     - high
+     - Staging SRAMs in R0 and MY only.
+     - floorplan check in CI (macro orientation); routing check
+   * - 11
+     - The throughput figure had no definition, and one line every four
+       cycles is exactly 13.6 GB/s, so a window from first accept reads
+       13.57 GB/s.
+     - low
+     - The figure counts demand lines between the first and the last
+       completion with no refresh and no back-pressure, and 13.6 GB/s is the
+       peak.
+     - bench ``workload`` (``FIGURE throughput_gbps``)
+   * - 12
+     - With case analysis holding an ICG's enable at one, the timer passes no
+       edge, so every register behind the group gates would go untimed.
+     - medium
+     - The flow's constraints leave ``test_mode`` and ``scan_en`` free, and
+       only the sign-off modes hold them.
+     - the flow's check for unconstrained endpoints
+   * - 13
+     - Clock insertion of 350 ps at SS is met only with fast clock cells
+       (estimate: about 350 ps in LVT, 300 ps in SLVT over this die).
+     - medium
+     - Clock tree in LVT or SLVT buffers on the M5 wire setting, counted in
+       the SLVT share.
+     - insertion and skew script on the first clock tree
+   * - 14
+     - The encryption engine sees only the ``ee_wr`` handshake, so it can
+       read a line whose write is still inside the engine and get the old
+       data with status ok.
+     - high
+     - New outputs ``ee_wr_done`` and ``ee_wr_done_addr`` report each write
+       once the controller has accepted it. The encryption engine reads no
+       line before its write is reported.
+     - interface rule 4; message model; bench checks every
+       ``ee_wr_done`` pulse and obeys the rule
+   * - 15
+     - A failing swept line still adds its unauthenticated counter to the
+       sweep sum, which can hide the rollback of another line of the region.
+     - high
+     - A swept line adds its counter only when its check passes.
+     - message model; bench ``attack``
+   * - 16
+     - After a core reset the ring still holds the old key, so the same key
+       can be committed again and lines recorded before the reset become
+       valid again.
+     - high
+     - Every commit clears the table and the ring erases its key words once
+       the commit completes, so each table clear needs a freshly written
+       key.
+     - bench ``ring`` and ``reset_core`` (a commit without new key words is
+       refused)
+   * - 17
+     - An encryption engine that holds ``ee_rd_ready`` low until its write
+       is accepted can deadlock with a write that waits for a window line
+       whose refresh return sits behind demand returns.
+     - high
+     - Interface rule 5: ``ee_rd`` transfers are taken within a bounded time
+       and never wait for ``ee_wr``.
+     - message model (the variant that breaks the rule deadlocks)
+   * - 18
+     - Two lines of one region at 255 make the second wrapping write wait
+       for almost a whole sweep, about 131,000 cycles, and the in-order
+       ``ee_wr`` port stops every later write behind it.
+     - medium
+     - Not fixed yet. A side buffer for waiting writes would let other writes
+       pass. The stall is stated in the interface specification.
+     - open; bench ``refresh`` shows the stall

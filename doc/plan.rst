@@ -1,0 +1,224 @@
+Design plan
+===========
+
+The engine is one flat block in ASAP7, clocked at 850 MHz at the slow corner
+(SS, 0.63 V, 100 C). It checks every line that one DDR5 subchannel moves
+between the memory controller on its south edge and the encryption engine on
+its north edge, as the interface specification states. This document gives
+the units, the pipeline, the floorplan, the clocks and scan, the power grid,
+and the main sizes and margins with their derivation.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``mie_mac``
+     - core
+     - Keccak-p[1600, 12], three rounds a pass in two stages of one and a
+       half rounds, two lines in flight, one tag every 4 cycles
+   * - ``mie_slot``
+     - core
+     - slot arbiter, table access order, absorb register and tag block
+       builder
+   * - ``mie_table``
+     - core
+     - eight 256x64 SRAM banks, write buffers with forwarding, clear engine
+   * - ``mie_refresh``
+     - core
+     - refresh sequencer, two 64x256 staging SRAMs, window pointers, digests
+       and sweep sum
+   * - ``mie_read_path``
+     - core
+     - read return register, data queue, tag compare, verified-read output
+   * - ``mie_write_path``
+     - core
+     - write input register, counter rules, data queue, ECC field, write-out
+       arbiter, write-done report
+   * - ``mie_ring``
+     - ring
+     - ring node, register file, crossings to the core
+   * - ``mie_keys``
+     - core
+     - core copies of key and base, commit, key-valid bit
+   * - ``mie_fault``
+     - core
+     - fault log and interrupt
+   * - ``mie_test``
+     - core
+     - shift phase counter, four group clock gates
+   * - wrappers
+     -
+     - ``mie_sram_256x64``, ``mie_sram_64x256``, ``mie_clock_gate``,
+       ``mie_clock_mux``, ``mie_sync``, ``mie_reset_sync``
+
+MAC
+---
+
+The MAC follows the throughput-oriented Keccak of *Hardware Implementations
+of the Round-Two SHA-3 Candidates: Comparison on a Common Ground*, Section 3.2
+(loop unrolling and pipelining). ``ROUNDS_PER_PASS`` rounds are unrolled into
+one pass, and the pass is cut into two register stages. A line enters stage 1
+through the absorb multiplexer and alternates between the stages for
+12 / ``ROUNDS_PER_PASS`` passes. Two lines are in flight on alternate cycles,
+so each of the two cycle phases takes a new line every 2 x 12 /
+``ROUNDS_PER_PASS`` cycles, and a slot is a free phase.
+
+With Table 1's throughput formula for an unrolled, pipelined core (block size
+times clock over cycles per block), the engine moves 64 B of ciphertext per
+line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rounds a pass
+     - cycles a line
+     - throughput at 850 MHz
+     - read-verify latency
+   * - 3
+     - 4
+     - 64 B x 850 MHz / 4 = 13.6 GB/s
+     - 14 cycles
+   * - 2
+     - 6
+     - 9.07 GB/s
+     - 18 cycles
+
+A DDR5-4800 subchannel carries 4,800 MT/s x 4 B = 19.2 GB/s, and 13.44 GB/s
+at 70% bus efficiency, so three rounds a pass is the planned value. Two rounds
+would miss both the throughput and the latency target.
+
+Read-verify latency
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register
+     - 1
+   * - window compare and table address register
+     - 1
+   * - table SRAM read (218 ps clock to output, typical view)
+     - 1
+   * - absorb register
+     - 1
+   * - four passes of two stages
+     - 8
+   * - tag compare register
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 14 (limit 15)
+
+Timing budgets
+--------------
+
+The period is 1,176 ps. Every port is registered inside the block, so the
+time left inside for a port path is the period less the outside delay and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - left inside
+   * - ``mc_*`` input to register
+     - 530 ps
+     - 1,176 − 530 − 35 = 611 ps
+   * - register to ``mc_*`` output
+     - 530 ps
+     - 611 ps
+   * - ``ee_*`` input or output
+     - 640 ps
+     - 501 ps
+   * - ``irq_fault``
+     - 590 ps
+     - 551 ps
+   * - ``ring_*`` on ``clk_ring``
+     - 4 ns
+     - 5.97 ns
+   * - an ``ee_wr_ready`` that depended on ``ee_wr_ctr``
+     - 640 + 640 ps
+     - 1,176 − 1,280 − 35 < 0, so ready comes from a register
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized for 53% utilization, counted as standard
+cells and macros over the core at the first scan netlist. The macros take
+8 x 16.72 x 42.0 + 2 x 33.25 x 46.8 = 8,730 um². With the planned 10,500 um²
+of cells, the core is (10,500 + 8,730) / 0.53 = 36,280 um², about 233 x
+156 um. The outline is fixed at RTL freeze from the first scan netlist.
+
+.. code-block:: text
+
+            north: ee_rd_* (west half)      ee_wr_*, ee_wr_done* (east half)   clk_core (NE)
+      +---------------------------------------------------------------------------+
+ring_*| region   |  read-out queue   |                     |  write-in register    |
+irq_* | table    |  and register     |      MAC core       |  and queue            | rst_core_n
+      | 8 SRAMs  |                   |   slot arbiter      |                       | scan_*
+      | 3 cols   |  read-in register |                     |  write-out register   | test_mode
+      | pins E   |                   |   staging SRAMs     |                       |
+      +---------------------------------------------------------------------------+
+            south: mc_rd_* (west)          mc_rf_* (centre)          mc_wr_* (east)
+
+Read data flows north through the west channel and write data south through
+the east channel, so the 512-bit buses pass beside the MAC core and not over
+its round logic. The region table fills the west strip in three columns
+(3, 3 and 2 macros), mirrored so that their pins, which lie on one vertical
+edge on M4, face east. The staging SRAMs sit at the south edge under the MAC
+core in R0 and MY only, because a turned macro puts its pins on a horizontal
+edge where vias reach only every other pin. No macro stands between the
+northeast corner and the centre of the clock sinks. Signals use M1 to M7, and
+M8 and M9 carry only the power mesh.
+
+Clocks and scan
+---------------
+
+``clk_core`` enters at the northeast corner. A trunk takes it to the centre
+of the sinks, where the four group clock gates of ``mie_test`` drive one
+subtree each. Each subtree serves one group, a region of the die that holds a
+quarter of the scan flops, so the four subtrees have equal load and depth.
+Targets are 80 ps of skew and 350 ps of insertion at every corner. SRAM clock
+pins join the subtree of their region after the tree is built.
+
+In shift the tester drives ``clk_core`` at 800 MHz. A two-bit phase counter on
+the ungated trunk enables one group gate a cycle, so each group shifts at
+200 MHz and the four groups' edges are 1.25 ns apart, each within 100 ps of its
+slot. The group gates have their test enable tied low, since an ICG with its
+test enable high would pass every edge. In func and capture every group gate
+is enabled, and capture runs ``clk_core`` at 200 MHz. In test mode the ring
+registers take their region's group clock through ``mie_clock_mux``.
+
+Every flop is an SDFH scan cell, which has no asynchronous reset, so resets
+are synchronous behind ``mie_reset_sync``, which passes the pin straight
+through in test mode. There are 16 chains, four in each group, stitched by
+placement with lengths equal within one flop, and none crosses a group, so no
+lockup latch is needed. Registers with a load enable of 16 bits or more are
+clock-gated, with the gate's test enable on ``scan_en``.
+
+Power
+-----
+
+Supply bumps lie on a 50 um grid over the block, VDD and VSS alternating in a
+checkerboard, with the grid aligned 25 um inside the die's lower-left corner.
+Each bump feeds the M9 straps under its 20 um pad. The grid runs M1 rails, M2
+followpins, M5 to M7 straps and an M8/M9 mesh on the bump pitch. Static IR
+must stay within 3% of the supply on each rail at 1.25 times full-load power
+(a check and a re-tag in every slot) and in shift at 50% flop toggle, with
+1.5 mW for each 256x64 SRAM and 2.5 mW for each 64x256 SRAM (17 mW in all).
+
+Refresh cost
+------------
+
+A refresh checks and re-tags 16,383 lines in two slots each. At every slot it
+takes 16,383 x 2 x 4 = 131,064 cycles (154 us), and at a quarter of the slots
+under full demand 617 us.
