@@ -1,0 +1,28 @@
+module mie_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < STAGES; i++) begin
+        sync_stage[i] <= '0;
+      end
+    end else begin
+      sync_stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        sync_stage[i] <= sync_stage[i-1];
+      end
+    end
+  end
+
+  assign q = sync_stage[STAGES-1];
+
+endmodule
