@@ -1,0 +1,40 @@
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/rtl/datapath
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR ?= verilator
+JOBS ?= 4
+
+# the ring and key units are replaced by stand-ins that the bench controls
+UNITS := mie mie_test mie_clock_gate mie_clock_mux mie_reset_sync mie_sync mie_sram_256x64 mie_sram_64x256 \
+         mie_slot mie_table mie_refresh mie_refresh_window mie_read_path mie_write_path mie_fault \
+         mie_mac mie_mac_stage mie_mac_theta mie_mac_chi
+RTL := $(foreach unit,$(UNITS),$(ROOT)/rtl/$(unit).sv)
+MODELS := $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_64x256.sv
+BENCH := datapath_control.sv ring_stand_in.sv keys_stand_in.sv datapath_tb.sv
+SOURCES := verilator.vlt $(RTL) $(MODELS) $(KIT_CELLS)
+TESTS := latency traffic throughput sweep wrap faults
+SEED ?= 1
+
+LINT := --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps
+FLAGS := --binary --timing --assert --timescale 1ns/1ps --build-jobs $(JOBS) -O3 -Wno-fatal -Wno-lint -Wno-style \
+         -Wno-SPECIFYIGN --x-assign unique --x-initial unique
+
+.PHONY: all lint $(TESTS) clean
+
+all: lint $(TESTS)
+
+lint:
+	$(VERILATOR) $(LINT) --top-module mie $(SOURCES) $(ROOT)/rtl/mie_ring.sv $(ROOT)/rtl/mie_ring_node.sv $(ROOT)/rtl/mie_keys.sv
+
+$(BUILD)/Vdatapath_tb: $(SOURCES) $(BENCH)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(FLAGS) --top-module datapath_tb -Mdir $(BUILD) $(SOURCES) $(BENCH)
+
+# a run passes when it prints BENCH PASS and neither a failure nor a simulator error
+$(TESTS): %: $(BUILD)/Vdatapath_tb
+	$< +test=$* +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) > $(BUILD)/$*.log 2>&1; status=$$?; \
+	  tail -n 30 $(BUILD)/$*.log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/$*.log \
+	  && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BUILD)/$*.log
+
+clean:
+	rm -rf $(BUILD)
