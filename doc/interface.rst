@@ -207,9 +207,9 @@ its data unchanged, and counter and epoch zero. A line inside the window is
 checked under its expected epoch (see Refresh) with the counter taken from its
 ECC field. On a match it is passed with status 0. On a mismatch the data field
 is all zero, the status is 1, and a fault of kind 1 is logged with the line's
-address. ``ee_rd_addr``, ``ee_rd_tag`` and ``ee_rd_ctr`` repeat the return's
-address, identifier and counter field in every case, and ``ee_rd_epoch`` is
-the epoch used for the check.
+address. ``ee_rd_addr`` and ``ee_rd_tag`` repeat the return's address and
+identifier in every case. For a line inside the window ``ee_rd_ctr`` is the
+counter field of the return and ``ee_rd_epoch`` the epoch used for the check.
 
 On an idle engine ``ee_rd_valid`` rises at most 15 rising edges after the edge
 that accepted the return (14 in the present pipeline). ``mc_rd_ready`` falls
@@ -286,7 +286,7 @@ During the sweep each line of the region is in one of three states.
      - requested on ``mc_rf`` and not yet new
      - E
    * - old
-     - not yet requested
+     - not yet requested, and w until its own write is accepted
      - E
 
 A demand read takes the expected epoch of its line at the edge that accepts
@@ -298,16 +298,23 @@ line is new. A wrapping write of an old line waits the same
 way, and is then a write of a new line with an older epoch (counter 1). A
 wrapping write of a new line, or of a line in another region, waits until the
 refresh ends and then starts the next refresh. The sequencer requests no line
-for which a demand write is in the engine and not yet accepted by the
-controller.
+for which a demand write has taken its slot and has not yet been accepted by
+the controller. A waiting write has no slot, so it never holds back the
+sweep.
 
 The wrapping line w adds 255 to the sweep sum. When every line is new, the
 sweep sum is compared with the old digest. A difference logs a fault of kind 3
 with the region's first line address, and means that a line of the region was
 rolled back and has already been re-tagged, so the whole region must be
 treated as lost. In either case the entry becomes {E + 1, new digest}. A sweep
-request or a wrap that would take the epoch past 2^24 − 1 logs a fault of kind
-4 and starts nothing.
+request or a wrapping write that would take the epoch past 2^24 − 1 logs a
+fault of kind 4 and starts nothing, at the point where it would start its
+refresh. The write is then discarded and the request dropped.
+
+Each returned line is found by its slot, and ``mc_rd_addr`` of a refresh
+return is not used. A refresh return for a slot that is not in flight is
+dropped. The order in which staged lines are checked is free, so when several
+lines fail, the first fault logged may be any of them.
 
 The refresh takes at most one MAC slot in four while demand waits and every
 slot when none does. A line written more than 256 times during one refresh of
@@ -389,7 +396,7 @@ unmapped addresses are ignored. Other frames pass unchanged.
    * - 0x11
      - ``CTRL``
      - read/write
-     - [0] enable, [1] interrupt enable
+     - [0] enable, [1] interrupt enable, held in the core
    * - 0x12
      - ``CMD``
      - write
@@ -421,8 +428,12 @@ unmapped addresses are ignored. Other frames pass unchanged.
      - read
      - one bit for each key word written since the last commit
 
-Fields without a stated meaning read as zero. ``STATUS``, ``FAULT_*`` show the
-core's state as it was at most 16 ``clk_ring`` cycles before the read.
+Fields without a stated meaning read as zero. ``CTRL``, ``STATUS`` and
+``FAULT_*`` show the core's state as it was at most 16 ``clk_ring`` cycles
+before the read. ``CTRL`` is held in the core, so that a ring reset leaves the
+engine enabled. A write of ``CTRL`` reaches the core within 8 ``clk_ring``
+cycles. A write to ``CMD`` with several bits set carries out fault clear,
+commit and sweep, in that order.
 
 Commit
 ~~~~~~
@@ -430,24 +441,27 @@ Commit
 The core's key and window base are loaded only by a commit. Software writes
 all 16 key words and ``BASE``, clears ``CTRL.enable`` and writes
 ``CMD.commit``. A commit with ``KEY_WRITTEN`` not all ones is refused and sets
-``STATUS.commit_refused``. Otherwise ``STATUS.commit_pending`` is set, and the
+``STATUS.commit_refused``, which the next commit that is taken clears. Otherwise ``STATUS.commit_pending`` is set, and the
 core waits until it is disabled and idle (no transfer inside, no refresh
 running, no write waiting). It then loads the 256-bit key and the base in one
-cycle, clears the region table to {0, 0} (256 cycles), clears the fault state
-of the sweep, and sets the key-valid bit. When the ring sees the commit done,
+cycle, clears the region table to {0, 0} (256 cycles), and sets the key-valid
+bit. When the ring sees the commit done,
 it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and clears
 ``STATUS.commit_pending``, so the same key cannot be committed again without
-being written again. Writes to ``CTRL.enable`` are ignored while a commit is
-pending. Traffic resumes when software sets ``CTRL.enable``. After a commit
+being written again. A write that sets ``CTRL.enable`` is ignored while a commit
+is pending, so a commit made while the engine is enabled waits until software
+clears the enable. Traffic resumes when software sets ``CTRL.enable``. After a commit
 every line of the window counts as counter 0 in epoch 0, so the encryption
 engine initializes the window by writing it.
 
 Sweep request and fault clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``CMD.sweep`` requests a refresh of region ``SWEEP`` and sets
-``STATUS.sweep_pending`` until the core starts it. A second ``CMD.sweep`` while
-one is pending is ignored. ``CMD.fault clear`` clears ``FAULT_COUNT``, the
+``CMD.sweep`` requests a refresh of the region that ``SWEEP`` holds at that
+moment, and sets ``STATUS.sweep_pending`` until the core starts it or drops it
+at the last epoch. The core starts a sweep only while the key is valid, so a
+sweep requested before a commit runs after it. A second ``CMD.sweep`` while one
+is pending is ignored. ``CMD.fault clear`` clears ``FAULT_COUNT``, the
 first fault's kind and address, and ``STATUS.epoch_exhausted``.
 
 Faults and interrupt
@@ -493,14 +507,15 @@ running.
      - kept
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - every core register, the key-valid bit, the core's key and base copies,
-       the refresh state, the fault log, every transfer inside the core
+     - every core register, ``CTRL``, the key-valid bit, the core's key and
+       base copies, the refresh state, the fault log, every transfer inside
+       the core
      - SRAM contents, the ring's registers
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
-     - every ring register (key words, ``BASE``, ``CTRL``, ``SWEEP``,
-       pending commit and sweep), the frame in the node
-     - the core's key and base copies, the key-valid bit, traffic
+     - every ring register (key words, ``BASE``, ``SWEEP``, pending commit
+       and sweep, ``STATUS.commit_refused``), the frame in the node
+     - ``CTRL``, the core's key and base copies, the key-valid bit, traffic
 
 A core reset takes effect at the third ``clk_core`` edge after
 ``rst_core_n`` falls and ends at the third edge after it rises. From then
