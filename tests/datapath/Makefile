@@ -12,16 +12,17 @@ RTL := $(foreach unit,$(UNITS),$(ROOT)/rtl/$(unit).sv)
 MODELS := $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_64x256.sv
 BENCH := datapath_control.sv ring_stand_in.sv keys_stand_in.sv datapath_tb.sv
 SOURCES := verilator.vlt $(RTL) $(MODELS) $(KIT_CELLS)
-TESTS := latency traffic throughput sweep wrap faults
+TESTS := latency traffic throughput sweep wrap faults reset
+TWO_ROUND_TESTS := latency traffic throughput
 SEED ?= 1
 
 LINT := --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps
 FLAGS := --binary --timing --assert --timescale 1ns/1ps --build-jobs $(JOBS) -O3 -Wno-fatal -Wno-lint -Wno-style \
          -Wno-SPECIFYIGN --x-assign unique --x-initial unique
 
-.PHONY: all lint $(TESTS) clean
+.PHONY: all lint $(TESTS) two-rounds clean
 
-all: lint $(TESTS)
+all: lint $(TESTS) two-rounds
 
 lint:
 	$(VERILATOR) $(LINT) --top-module mie $(SOURCES) $(ROOT)/rtl/mie_ring.sv $(ROOT)/rtl/mie_ring_node.sv $(ROOT)/rtl/mie_keys.sv
@@ -35,6 +36,18 @@ $(TESTS): %: $(BUILD)/Vdatapath_tb
 	$< +test=$* +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) > $(BUILD)/$*.log 2>&1; status=$$?; \
 	  tail -n 30 $(BUILD)/$*.log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/$*.log \
 	  && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BUILD)/$*.log
+
+# two rounds a pass: 6 cycles a line and an 18-cycle latency
+$(BUILD)/rounds2/Vdatapath_tb: $(SOURCES) $(BENCH)
+	mkdir -p $(BUILD)/rounds2
+	$(VERILATOR) $(FLAGS) -GENGINE_ROUNDS=2 --top-module datapath_tb -Mdir $(BUILD)/rounds2 $(SOURCES) $(BENCH)
+
+two-rounds: $(BUILD)/rounds2/Vdatapath_tb
+	for test in $(TWO_ROUND_TESTS); do \
+	  $< +test=$$test +seed=$(SEED) > $(BUILD)/rounds2/$$test.log 2>&1; status=$$?; tail -n 5 $(BUILD)/rounds2/$$test.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/rounds2/$$test.log \
+	    && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BUILD)/rounds2/$$test.log || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)

@@ -1,8 +1,11 @@
 `timescale 1ns / 1ps
 
-module datapath_tb;
+module datapath_tb #(
+  parameter int ENGINE_ROUNDS = 3
+);
 
-  localparam int ENGINE_ROUNDS = 3;
+  localparam int CYCLES_PER_LINE = 12 / ENGINE_ROUNDS;
+  localparam int LATENCY_LIMIT = ENGINE_ROUNDS == 3 ? 15 : 2 * CYCLES_PER_LINE + 6;
   localparam logic [4:0] BASE = 5'd9;
   localparam int REGION_LINES = 16384;
 
@@ -605,7 +608,7 @@ module datapath_tb;
     // ee_rd_valid is seen one edge after the edge that raised it
     valid_at = cycle - 1;
     $display("FIGURE read_verify_latency_cycles %0d", valid_at - accepted_at);
-    if (valid_at - accepted_at > 15) begin
+    if (valid_at - accepted_at > LATENCY_LIMIT) begin
       fail($sformatf("read-verify latency %0d cycles", valid_at - accepted_at));
     end
     drain(200);
@@ -650,7 +653,7 @@ module datapath_tb;
     window = last_completion - first_completion;
     $display("FIGURE throughput_gbps %0.2f (%0d lines in %0d cycles, %0d reads)",
              real'(lines_done - 1) * 64.0 * 0.85 / real'(window), lines_done, window, demand_reads_done);
-    if (real'(lines_done - 1) / real'(window) < 0.2495) begin
+    if (real'(lines_done - 1) / real'(window) < 0.998 / real'(CYCLES_PER_LINE)) begin
       fail($sformatf("throughput %0d lines in %0d cycles", lines_done, window));
     end
     drain(2000);
@@ -843,6 +846,72 @@ module datapath_tb;
     end
   endtask
 
+  // A core reset in mid-refresh and mid-traffic drops everything inside and
+  // holds the ports until the next commit.
+  task automatic test_reset();
+    int hold;
+    read_latency_max = 20;
+    write_ready_rate = 70;
+    initialize_region(3);
+    for (int i = 0; i < 16; i++) begin
+      add_line(line_address($urandom_range(1), $urandom_range(31)));
+    end
+    read_issue_rate = 10;
+    write_issue_rate = 20;
+    sweep(3);
+    wait_cycles(20000 + $urandom_range(64));
+    if (u_dut.refresh_running !== 1'b1) begin
+      fail("no refresh running before the reset");
+    end
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    datapath_control::key_valid = 1'b0;
+    read_issue_rate = 0;
+    write_issue_rate = 0;
+    wait_cycles(3);
+    for (hold = 0; hold < 8; hold++) begin
+      @(negedge clk_core);
+      if (mc_rd_ready || ee_wr_ready || ee_rd_valid || mc_wr_valid || mc_rf_valid || ee_wr_done || irq_fault) begin
+        fail("a port is ready or valid during the core reset");
+      end
+    end
+    rst_core_n = 1'b1;
+
+    // the neighbours forget their transfers too
+    pending.delete();
+    returned.delete();
+    write_order.delete();
+    lines.delete();
+    line_of.delete();
+    memory.delete();
+    mismatches_expected.delete();
+    repeat (40) begin
+      @(negedge clk_core);
+      if (mc_rd_ready || ee_wr_ready || ee_rd_valid || mc_wr_valid || mc_rf_valid || u_dut.refresh_running) begin
+        fail("a port is ready or valid, or a refresh runs, after the core reset without a commit");
+      end
+    end
+
+    datapath_control::key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    @(negedge clk_core);
+    datapath_control::clear_start = 1'b1;
+    @(negedge clk_core);
+    datapath_control::clear_start = 1'b0;
+    wait (u_dut.clear_busy == 1'b0);
+    @(negedge clk_core);
+    datapath_control::key_valid = 1'b1;
+    expected_faults = 0;
+    check_faults("after reset");
+    for (int i = 0; i < 24; i++) begin
+      add_line(line_address(3, $urandom_range(63)));
+    end
+    read_latency_max = 0;
+    traffic(20000);
+    drain(5000);
+    check_faults("traffic after reset");
+  endtask
+
   // watchdog
   initial begin
     longint limit;
@@ -872,6 +941,7 @@ module datapath_tb;
       "sweep": test_sweep();
       "wrap": test_wrap();
       "faults": test_faults();
+      "reset": test_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
