@@ -249,13 +249,13 @@ module mie_write_path (
     end else if (epoch_ahead) begin
       discard = 1'b1;
       modify_fault_kind = 3'd5;
-    end else if (exhausted) begin
-      discard = 1'b1;
-      modify_fault_kind = 3'd4;
     end else if (wraps && line_held && !line_new) begin
       wait_new = 1'b1;
     end else if (wraps && refresh_running) begin
       wait_end = 1'b1;
+    end else if (exhausted) begin
+      discard = 1'b1;
+      modify_fault_kind = 3'd4;
     end
   end
 
