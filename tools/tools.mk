@@ -1,0 +1,129 @@
+MIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export MIE_ROOT
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+ROUNDS_PER_PASS ?= 3
+SYNTH_EFFORT ?= medium
+RTL_FILES ?= $(sort $(wildcard $(MIE_ROOT)/rtl/*.sv))
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+SYN_DIR ?= $(MIE_ROOT)/build/syn
+FLOW_DIR ?= $(MIE_ROOT)/build/flow
+FLOW_VARIANT ?= base
+MIE_NETLIST = $(SYN_DIR)/mie.v
+RESULTS = $(FLOW_DIR)/results/asap7/mie/$(FLOW_VARIANT)
+REPORTS = $(FLOW_DIR)/reports/asap7/mie/$(FLOW_VARIANT)
+LOGS = $(FLOW_DIR)/logs/asap7/mie/$(FLOW_VARIANT)
+
+# The platform's usual bars, and every flop without a scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DFFL*
+MACROS = fakeram_256x64 fakeram7_64x256
+
+# synthesis
+
+.PHONY: syn
+syn: $(MIE_NETLIST)
+
+$(MIE_NETLIST): $(RTL_FILES) $(wildcard $(MIE_ROOT)/constraints/*.sdc) $(MIE_ROOT)/tools/synth.tcl
+	mkdir -p $(SYN_DIR)
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYN_DIR) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_MACROS="$(MACROS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TOP=mie \
+	  SYNTH_PARAMETERS="ROUNDS_PER_PASS=$(ROUNDS_PER_PASS)" SYNTH_SOURCES="$(RTL_FILES)" \
+	  SYNTH_SDC=constraints/mie_flow.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(GATESYN) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(SYN_DIR)/synth.log
+
+# outline from the synthesized netlist
+
+.PHONY: outline
+outline: $(MIE_NETLIST)
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(MIE_NETLIST) \
+	  $(LAYPNR) -exit flow/outline.tcl > $(SYN_DIR)/outline.log 2>&1 || (tail -20 $(SYN_DIR)/outline.log; exit 1)
+	grep -A12 "^netlist" $(SYN_DIR)/outline.log
+
+# layout flow
+
+ORFS = cd $(MIE_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(MIE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) MIE_ROOT=$(MIE_ROOT) MIE_NETLIST=$(MIE_NETLIST) \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.v: $(MIE_NETLIST)
+	mkdir -p $(RESULTS)
+	cp $(MIE_NETLIST) $@
+	cp $(MIE_ROOT)/constraints/mie_flow.sdc $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(ORFS) floorplan
+
+place: $(RESULTS)/1_2_yosys.v
+	$(ORFS) place
+
+# Restart from a stage: make flow-from STAGE=3_3_place_gp removes that stage's
+# database and every later one, then builds the placement again.
+FLOW_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+.PHONY: flow-from
+flow-from:
+	@test -n "$(filter $(STAGE),$(FLOW_STAGES))" || (echo "STAGE must be one of $(FLOW_STAGES)"; exit 1)
+	cd $(RESULTS) && rm -f $(foreach s,$(wordlist $(words $(shell echo $(FLOW_STAGES) | tr ' ' '\n' | sed -n '1,/^$(STAGE)$$/p')),99,$(FLOW_STAGES)),$(s).odb $(s).sdc $(s).def $(s).v)
+	$(MAKE) -f $(MIE_ROOT)/tools/tools.mk place
+
+PLACED_DEF = $(RESULTS)/3_place.def
+PLACED_ODB = $(RESULTS)/3_place.odb
+
+# CI: synthesis and placement, then every endpoint constrained, no
+# constraint that matches nothing, legal macros and connected supplies
+.PHONY: ci-place
+ci-place: place
+	! grep -H -E "SDC-002\] constraints/|WARNING STA-[0-9]+\].* not found" $(SYN_DIR)/synth.log $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) PLACED_ODB=$(PLACED_ODB) PLACED_SDC=$(RESULTS)/3_place.sdc \
+	  $(LAYPNR) -exit flow/check_place.tcl > $(REPORTS)/check_place.log 2>&1 || (grep -E "FAULT|check" $(REPORTS)/check_place.log; exit 1)
+	grep -E "^placement check" $(REPORTS)/check_place.log
+
+# floorplan and scan targets on the placed design
+.PHONY: floorplan-check
+floorplan-check: place
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(PLACED_DEF) SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
+	  SCAN_GROUPS=$(RESULTS)/scan_groups.txt FLOW_CONFIG=flow/config.mk \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1 || (grep -E "FAULT|check" $(REPORTS)/check_floorplan.log; exit 1)
+	grep -E "^check|^floorplan check" $(REPORTS)/check_floorplan.log
+
+# layout picture of the placed design
+.PHONY: placed-picture
+placed-picture: place
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(REPORTS)/placed_full.png \
+	  PICTURE_RESOLUTION=0.07 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+	mkdir -p $(MIE_ROOT)/doc/images
+	magick $(REPORTS)/placed_full.png -resize 800x $(MIE_ROOT)/doc/images/placed.png
+
+# proof of the placed netlist against the RTL, with scan_en held low and the
+# scan outputs taken off both sides; the checker wants a real folder with
+# its inputs one level below
+EQ_DIR = $(realpath $(MIE_ROOT)/build)/eq
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQ_LIBS = $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+EQ_WALL ?= 1800
+
+.PHONY: equivalence
+equivalence: place
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top mie -G ROUNDS_PER_PASS=$(ROUNDS_PER_PASS) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail $(EQ_DIR)/ref.log; exit 1)
+	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
+	env PLACED_ODB=$(PLACED_ODB) CANDIDATE=$(EQ_DIR)/in/net.v $(LAYPNR) -exit $(MIE_ROOT)/tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,]|]|; s|@WALL@|$(EQ_WALL)|; s|@THREADS@|$(THREADS)|" \
+	  $(MIE_ROOT)/tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict" run.log; exit $$status
