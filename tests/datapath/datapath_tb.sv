@@ -665,6 +665,7 @@ module datapath_tb #(
     logic [29:0]  replayed;
     logic [575:0] old_copy;
     int           load;
+    longint       sweep_start;
     read_latency_max = 40;
     write_ready_rate = 70;
     request_ready_rate = 60;
@@ -697,7 +698,9 @@ module datapath_tb #(
     read_issue_rate = load;
     write_issue_rate = 2 * load;
     sweep(2);
+    sweep_start = cycle;
     wait_refresh_end(1500000);
+    $display("sweep of %0d lines took %0d cycles at demand load %0d", REGION_LINES, cycle - sweep_start, load);
     read_issue_rate = 0;
     write_issue_rate = 0;
     drain(5000);
