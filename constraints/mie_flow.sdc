@@ -12,3 +12,10 @@ source constraints/mie_func_ports.sdc
 set_false_path -from [get_ports -filter "direction == input" {ring_* rst_ring_n}] -to [get_clocks clk_core]
 # Likewise for ring outputs launched by clk_core through that mux.
 set_false_path -from [get_clocks clk_core] -to [get_ports -filter "direction == output" ring_*]
+
+# test_mode is held by case analysis in every sign-off mode and never
+# switches during operation. The flow leaves it free only so that the clock
+# gates pass edges, so its paths get two cycles and stay constrained.
+set_multicycle_path -setup 2 -from [get_ports test_mode]
+# The hold check stays at the launch edge.
+set_multicycle_path -hold 1 -from [get_ports test_mode]

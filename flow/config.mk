@@ -16,8 +16,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan: 3:2 core at 53% of the first scan netlist, fixed at RTL freeze
-export DIE_AREA = 0 0 219.996 148.500
-export CORE_AREA = 2.160 2.160 217.836 146.340
+export DIE_AREA = 0 0 260.010 174.960
+export CORE_AREA = 2.160 2.160 257.850 172.800
 export POST_FLOORPLAN_TCL = $(MIE_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(MIE_ROOT)/flow/pins.tcl
 export IO_PLACER_H = M4 M6
