@@ -43,6 +43,9 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Paths get 5% more than the layout's derate, as a margin for placement.
+set_layout_estimate -figures {derate 0.05}
+
 # Instantiated clock gates stay; dont_touch also keeps a gate whose enable
 # turns out to be constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]

@@ -55,10 +55,14 @@ ORFS = cd $(MIE_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/1_2_yosys.v: $(MIE_NETLIST)
+# ORFS is told with -o never to remake its synthesis files, which also hides
+# their changes from the later stages, so a new netlist or SDC removes the
+# first database by hand.
+$(RESULTS)/1_2_yosys.v: $(MIE_NETLIST) $(wildcard $(MIE_ROOT)/constraints/*.sdc)
 	mkdir -p $(RESULTS)
 	cp $(MIE_NETLIST) $@
 	cp $(MIE_ROOT)/constraints/mie_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 
 .PHONY: floorplan place
 floorplan: $(RESULTS)/1_2_yosys.v
