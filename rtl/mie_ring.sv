@@ -361,13 +361,15 @@ module mie_ring (
   end
 
   // status snapshot, ring side
-  // The request toggles against the synchronized acknowledge without end, and
-  // each rise of the acknowledge brings a fresh core snapshot.
+  // The request runs against the synchronized acknowledge without end, through
+  // resets of either side, so reads are fresh from the first frame after a ring
+  // reset. The branch in place of an inversion lets a simulation from unknown
+  // values settle.
   always_ff @(posedge clk_ring) begin
-    if (rst_ring) begin
+    if (snapshot_ack_seen) begin
       snapshot_request <= 1'b0;
     end else begin
-      snapshot_request <= !snapshot_ack_seen;
+      snapshot_request <= 1'b1;
     end
   end
 
@@ -375,29 +377,23 @@ module mie_ring (
 
   mie_sync u_sync_snapshot_ack (
     .clk (clk_ring),
-    .rst (rst_ring),
+    .rst (1'b0),
     .d   (snapshot_ack),
     .q   (snapshot_ack_seen)
   );
 
   mie_clock_gate u_ring_snapshot_gate (
     .clk         (clk_ring),
-    .enable      (snapshot_capture || rst_ring),
+    .enable      (snapshot_capture),
     .test_enable (1'b0),
     .gated_clk   (ring_snapshot_clk)
   );
 
   always_ff @(posedge ring_snapshot_clk) begin
-    if (rst_ring) begin
-      ring_snapshot <= '0;
-    end else begin
-      ring_snapshot <= core_snapshot;
-    end
+    ring_snapshot <= core_snapshot;
   end
 
   // status snapshot, core side
-  // It runs through a core reset too, so that STATUS follows the core while it
-  // is held in reset.
   mie_sync u_sync_snapshot (
     .clk (clk_core),
     .rst (1'b0),

@@ -44,8 +44,12 @@ RING_RUNS := frames commit ring_reset core_reset both_reset ring_reset_idle core
 
 ring: $(foreach run,$(RING_RUNS),$(BUILD)/ring-$(run).pass)
 
+# a run is named TEST or TEST-SEED
+test_of = $(firstword $(subst -, ,$(1)))
+seed_of = $(or $(word 2,$(subst -, ,$(1))),1)
+
 $(BUILD)/ring-%.pass: $(BUILD)/ring/Vring_tb
-	$(call run,$<,+verilator+rand+reset+2 +verilator+seed+$(or $(word 2,$(subst -, ,$*)),1) +test=$(firstword $(subst -, ,$*)) +seed=$(or $(word 2,$(subst -, ,$*)),1),$(BUILD)/ring-$*.log)
+	$(call run,$<,+verilator+rand+reset+2 +verilator+seed+$(call seed_of,$*) +test=$(call test_of,$*) +seed=$(call seed_of,$*),$(BUILD)/ring-$*.log)
 	touch $@
 
 clean:

@@ -297,7 +297,6 @@ module ring_tb;
   realtime     monitor_time;
   bit          response_due = 1'b0;
   int          ring_edge = 0;
-  int          last_ring_reset_edge = -1000;
 
   bit taken_seen_before_edge;
 
@@ -306,7 +305,6 @@ module ring_tb;
     ring_edge++;
     response_due = 1'b0;
     if (rst_ring) begin
-      last_ring_reset_edge = ring_edge;
       expected_data = '0;
       expected_frame = 1'b0;
       expected_any_data = 1'b0;
@@ -382,7 +380,7 @@ module ring_tb;
     take_response(response);
     check(response.header == header_word(READ_DONE, NODE_ID, address), $sformatf("read %h: header %h", address, response.header));
     data = response.data;
-    if (address == ADDRESS_FAULT_COUNT && ring_edge - last_ring_reset_edge > 8) begin
+    if (address == ADDRESS_FAULT_COUNT) begin
       check_age(response);
     end
   endtask
@@ -594,10 +592,16 @@ module ring_tb;
     slowest_control_ns = $realtime - response.taken_at;
     check({irq_enable, enable} == 2'b01 && slowest_control_ns <= 8.0 * ring_period,
           $sformatf("CTRL write behind another reached the core after %0.1f ns", slowest_control_ns));
+    @(posedge clk_ring_pin);
+    #(ring_period * 0.3);
     ring_reset(4.0);
-    ring_cycles(8);
+    // idle words until the third edge after the release, the first that serves a header
+    transmit.push_back('{data: 16'h0000, frame: 1'b0});
+    transmit.push_back('{data: 16'h0000, frame: 1'b0});
+    queue_frame(READ_REQUEST, NODE_ID, ADDRESS_CTRL, 16'h0000);
+    take_response(response);
+    check(response.data == 16'h0001, "CTRL read in the first frame after a ring reset");
     check(enable && !irq_enable, "ring reset changed CTRL");
-    expect_read(ADDRESS_CTRL, 16'h0001, "CTRL read after a ring reset");
     core_reset(8.0);
     ring_cycles(20);
     check(!enable && !irq_enable, "core reset did not clear CTRL");
@@ -664,12 +668,16 @@ module ring_tb;
       repeat (edge_index - 1) begin
         transmit.push_back('{data: 16'h0000, frame: 1'b0});
       end
-      queue_frame(READ_REQUEST, NODE_ID, ADDRESS_BASE, 16'h0000);
+      queue_frame(READ_REQUEST, NODE_ID, ADDRESS_FAULT_COUNT, 16'h0000);
       ring_cycles(edge_index + 4);
       if (edge_index < 3) begin
         check(responses.size() == 0, $sformatf("header at edge %0d after release was served", edge_index));
       end else begin
         check(responses.size() == 1, $sformatf("header at edge %0d after release was dropped", edge_index));
+        if (responses.size() == 1) begin
+          // the first frames after a ring reset already see a fresh snapshot
+          check_age(responses[0]);
+        end
       end
       responses.delete();
     end
@@ -1152,18 +1160,9 @@ module ring_tb;
   endtask
 
   initial begin
-    int ring_ps;
-    int core_ps;
-
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    if ($value$plusargs("ring_ps=%d", ring_ps)) begin
-      ring_period = ring_ps / 1000.0;
-    end
-    if ($value$plusargs("core_ps=%d", core_ps)) begin
-      core_period = core_ps / 1000.0;
-    end
     if (test_name == "ratios") begin
       ring_period = $urandom_range(8000, 12500) / 1000.0;
       core_period = $urandom_range(1150, 1250) / 1000.0;
