@@ -461,7 +461,7 @@ module ring_tb;
     join
   endtask
 
-  // register-level helpers
+  // register tasks
 
   function automatic logic [255:0] random_key();
     logic [255:0] value;

@@ -137,7 +137,7 @@ module wrappers_tb;
         expected_copy = source_count;
       end
       @(negedge clk);
-      // both registers must take the value from before the shared edge
+      // both registers must take the value from before the common edge
       check(gated_copy == expected_copy, $sformatf("gate: copy %0d, expected %0d", gated_copy, expected_copy));
       check(returned_copy == previous_copy, "gate: the trunk register saw the new copy");
     end
