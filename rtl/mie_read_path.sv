@@ -136,9 +136,13 @@ module mie_read_path (
   );
 
   // data queue
-  logic [2:0]         tail;
-  logic [2:0]         issue;
-  logic [2:0]         head;
+  logic [3:0]         tail;
+  logic [3:0]         issue;
+  logic [3:0]         head;
+  logic [2:0]         tail_index;
+  logic [2:0]         issue_index;
+  logic [2:0]         head_index;
+  logic               issue_open;
   logic [3:0]         occupancy;
   logic [3:0]         occupancy_next;
   logic [ENTRIES-1:0] entry_valid;
@@ -172,7 +176,7 @@ module mie_read_path (
     logic         known;
     logic [23:0]  epoch;
 
-    assign fill = allocate && tail == 3'(i);
+    assign fill = allocate && tail_index == 3'(i);
     assign record = record_valid && modify_index == 3'(i);
 
     mie_clock_gate u_line_gate (
@@ -212,11 +216,16 @@ module mie_read_path (
   end
 
   // issue to the slot arbiter in arrival order, skipping lines outside the window
-  assign read_request = entry_valid[issue] && !entry_issued[issue];
-  assign read_index = issue;
-  assign read_region = entry_addr[issue][24:14];
-  assign read_line = entry_addr[issue][13:0];
-  assign issue_advance = entry_valid[issue] && (entry_issued[issue] || read_grant);
+  // The pointers carry a wrap bit, so a full queue is not taken for an empty one.
+  assign tail_index = tail[2:0];
+  assign issue_index = issue[2:0];
+  assign head_index = head[2:0];
+  assign issue_open = issue != tail;
+  assign read_request = issue_open && !entry_issued[issue_index];
+  assign read_index = issue_index;
+  assign read_region = entry_addr[issue_index][24:14];
+  assign read_line = entry_addr[issue_index][13:0];
+  assign issue_advance = issue_open && (entry_issued[issue_index] || read_grant);
 
   assign modify_data = entry_data[modify_index];
   assign modify_addr = entry_addr[modify_index];
@@ -229,7 +238,7 @@ module mie_read_path (
   assign result_index = tag_meta[2:0];
   assign result_mismatch = tag != entry_ecc[result_index][55:0];
 
-  assign output_load = !ee_rd_valid && entry_valid[head] && entry_resolved[head];
+  assign output_load = !ee_rd_valid && head != tail && entry_resolved[head_index];
   assign occupancy_next = occupancy + 4'(allocate) - 4'(output_load);
 
   always_ff @(posedge clk) begin
@@ -251,17 +260,9 @@ module mie_read_path (
       // and the next one.
       mc_rd_ready <= key_valid && occupancy_next + 4'(mc_rd_ready) <= 4'(ENTRIES - 1);
 
-      if (allocate) begin
-        tail <= tail + 3'd1;
-        entry_valid[tail] <= 1'b1;
-        entry_issued[tail] <= !input_inside;
-        entry_resolved[tail] <= !input_inside;
-        entry_mismatch[tail] <= 1'b0;
-      end
-
       if (issue_advance) begin
-        issue <= issue + 3'd1;
-        entry_issued[issue] <= 1'b1;
+        issue <= issue + 4'd1;
+        entry_issued[issue_index] <= 1'b1;
       end
 
       if (result_now) begin
@@ -269,9 +270,19 @@ module mie_read_path (
         entry_mismatch[result_index] <= result_mismatch;
       end
 
+      // A full queue frees its head and fills the same entry at one edge, so
+      // the fill comes last.
       if (output_load) begin
-        head <= head + 3'd1;
-        entry_valid[head] <= 1'b0;
+        head <= head + 4'd1;
+        entry_valid[head_index] <= 1'b0;
+      end
+
+      if (allocate) begin
+        tail <= tail + 4'd1;
+        entry_valid[tail_index] <= 1'b1;
+        entry_issued[tail_index] <= !input_inside;
+        entry_resolved[tail_index] <= !input_inside;
+        entry_mismatch[tail_index] <= 1'b0;
       end
     end
   end
@@ -281,8 +292,8 @@ module mie_read_path (
   logic head_inside;
   logic head_mismatch;
 
-  assign head_inside = entry_inside[head];
-  assign head_mismatch = entry_mismatch[head];
+  assign head_inside = entry_inside[head_index];
+  assign head_mismatch = entry_mismatch[head_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -300,11 +311,11 @@ module mie_read_path (
   );
 
   always_ff @(posedge output_clk) begin
-    ee_rd_addr <= entry_addr[head];
-    ee_rd_data <= head_mismatch ? 512'd0 : entry_data[head];
-    ee_rd_ctr <= head_inside ? entry_ecc[head][63:56] : 8'd0;
-    ee_rd_epoch <= head_inside ? entry_epoch[head] : 24'd0;
-    ee_rd_tag <= entry_tag[head];
+    ee_rd_addr <= entry_addr[head_index];
+    ee_rd_data <= head_mismatch ? 512'd0 : entry_data[head_index];
+    ee_rd_ctr <= head_inside ? entry_ecc[head_index][63:56] : 8'd0;
+    ee_rd_epoch <= head_inside ? entry_epoch[head_index] : 24'd0;
+    ee_rd_tag <= entry_tag[head_index];
     ee_rd_status <= !head_inside ? 2'd2 : head_mismatch ? 2'd1 : 2'd0;
   end
 

@@ -137,15 +137,30 @@ module mie_write_path (
   logic [55:0]        entry_tag [ENTRIES];
   logic [ENTRIES-1:0] entry_blocking;
 
-  logic [2:0]         tail;
-  logic [2:0]         issue;
-  logic [2:0]         send;
-  logic [2:0]         done;
+  logic [3:0]         tail;
+  logic [3:0]         issue;
+  logic [3:0]         send;
+  logic [3:0]         done;
+  logic [2:0]         tail_index;
+  logic [2:0]         issue_index;
+  logic [2:0]         send_index;
+  logic [2:0]         done_index;
+  logic               issue_open;
+  logic               send_open;
+  logic               done_open;
   logic [3:0]         occupancy;
   logic [3:0]         occupancy_next;
   logic               tag_now;
   logic [2:0]         tag_index;
 
+  // The pointers carry a wrap bit, so a full queue is not taken for an empty one.
+  assign tail_index = tail[2:0];
+  assign issue_index = issue[2:0];
+  assign send_index = send[2:0];
+  assign done_index = done[2:0];
+  assign issue_open = issue != tail;
+  assign send_open = send != tail;
+  assign done_open = done != tail;
   assign tag_now = tag_valid && tag_meta[7:6] == META_WRITE;
   assign tag_index = tag_meta[2:0];
 
@@ -161,7 +176,7 @@ module mie_write_path (
     logic         window_hit;
     logic [55:0]  line_tag;
 
-    assign fill = input_valid && tail == 3'(i);
+    assign fill = input_valid && tail_index == 3'(i);
     assign tag_fill = tag_now && tag_index == 3'(i);
 
     mie_clock_gate u_line_gate (
@@ -288,8 +303,8 @@ module mie_write_path (
     .wrap_new      (wrap_new),
     .new_count     (new_count),
     .request_count (request_count),
-    .line_region   (entry_addr[issue][24:14]),
-    .line          (entry_addr[issue][13:0]),
+    .line_region   (entry_addr[issue_index][24:14]),
+    .line          (entry_addr[issue_index][13:0]),
     .in_region     (),
     .line_new      (head_new),
     .line_window   ()
@@ -315,12 +330,12 @@ module mie_write_path (
   // issue to the slot arbiter in arrival order
   logic issue_skip;
 
-  assign write_request = entry_inside[issue]
-                      && (entry_state[issue] == QUEUED || (entry_state[issue] == WAITING && retry_ok));
-  assign write_index = issue;
-  assign write_region = entry_addr[issue][24:14];
-  assign write_line = entry_addr[issue][13:0];
-  assign issue_skip = entry_state[issue] != FREE && !entry_inside[issue];
+  assign write_request = issue_open && entry_inside[issue_index]
+                      && (entry_state[issue_index] == QUEUED || (entry_state[issue_index] == WAITING && retry_ok));
+  assign write_index = issue_index;
+  assign write_region = entry_addr[issue_index][24:14];
+  assign write_line = entry_addr[issue_index][13:0];
+  assign issue_skip = issue_open && !entry_inside[issue_index];
 
   // write-out arbiter
   // The output register loads only while empty, so mc_wr_ready reaches no
@@ -341,7 +356,7 @@ module mie_write_path (
   logic         output_clk;
   logic         done_now;
 
-  assign send_ready = entry_state[send] == READY;
+  assign send_ready = send_open && entry_state[send_index] == READY;
   assign output_free = !mc_wr_valid && !writeback_loading;
   assign writeback_ok = writeback_request && !staging_busy;
   assign writeback_grant = output_free && writeback_ok && (!send_ready || writeback_turn);
@@ -366,8 +381,8 @@ module mie_write_path (
   always_ff @(posedge clk) begin
     if (demand_load || writeback_loading) begin
       output_writeback <= writeback_loading;
-      output_wrap <= entry_wrap[send];
-      output_index <= send;
+      output_wrap <= entry_wrap[send_index];
+      output_index <= send_index;
     end
     accepted_writeback <= output_writeback;
     accepted_wrap <= output_wrap;
@@ -387,9 +402,9 @@ module mie_write_path (
       mc_wr_data <= staging_data;
       mc_wr_ecc <= writeback_ecc;
     end else begin
-      mc_wr_addr <= entry_addr[send];
-      mc_wr_data <= entry_data[send];
-      mc_wr_ecc <= {entry_counter[send], entry_tag[send]};
+      mc_wr_addr <= entry_addr[send_index];
+      mc_wr_data <= entry_data[send_index];
+      mc_wr_ecc <= {entry_counter[send_index], entry_tag[send_index]};
     end
   end
 
@@ -399,7 +414,7 @@ module mie_write_path (
   assign wrap_accept = accepted && !accepted_writeback && accepted_wrap;
 
   // queue state
-  assign done_now = entry_state[done] == COMPLETE;
+  assign done_now = done_open && entry_state[done_index] == COMPLETE;
   assign occupancy_next = occupancy + 4'(input_valid) - 4'(done_now);
 
   always_ff @(posedge clk) begin
@@ -421,15 +436,8 @@ module mie_write_path (
       ee_wr_ready <= enable && key_valid && !waiting_next && occupancy_next + 4'(ee_wr_ready) <= 4'(ENTRIES - 1);
       ee_wr_done <= done_now;
 
-      if (input_valid) begin
-        tail <= tail + 3'd1;
-        entry_state[tail] <= input_inside ? QUEUED : READY;
-        entry_counter[tail] <= '0;
-        entry_wrap[tail] <= 1'b0;
-      end
-
       if (write_grant) begin
-        entry_state[issue] <= GRANTED;
+        entry_state[issue_index] <= GRANTED;
       end
 
       if (modify_valid) begin
@@ -445,7 +453,7 @@ module mie_write_path (
       end
 
       if ((modify_valid && !hold) || issue_skip) begin
-        issue <= issue + 3'd1;
+        issue <= issue + 4'd1;
       end
 
       if (tag_now) begin
@@ -453,19 +461,28 @@ module mie_write_path (
       end
 
       if (demand_load) begin
-        entry_state[send] <= SENT;
-        send <= send + 3'd1;
-      end else if (entry_state[send] == COMPLETE) begin
-        send <= send + 3'd1;
+        entry_state[send_index] <= SENT;
+        send <= send + 4'd1;
+      end else if (send_open && entry_state[send_index] == COMPLETE) begin
+        send <= send + 4'd1;
       end
 
       if (accepted && !accepted_writeback) begin
         entry_state[accepted_index] <= COMPLETE;
       end
 
+      // A full queue frees its oldest entry and fills the same one at one
+      // edge, so the fill comes last.
       if (done_now) begin
-        entry_state[done] <= FREE;
-        done <= done + 3'd1;
+        entry_state[done_index] <= FREE;
+        done <= done + 4'd1;
+      end
+
+      if (input_valid) begin
+        tail <= tail + 4'd1;
+        entry_state[tail_index] <= input_inside ? QUEUED : READY;
+        entry_counter[tail_index] <= '0;
+        entry_wrap[tail_index] <= 1'b0;
       end
     end
   end
@@ -480,13 +497,13 @@ module mie_write_path (
   );
 
   always_ff @(posedge done_clk) begin
-    ee_wr_done_addr <= entry_addr[done];
+    ee_wr_done_addr <= entry_addr[done_index];
   end
 
   assign busy = input_valid || occupancy != 4'd0 || mc_wr_valid || writeback_loading;
 
   decision_at_issue: assert property (@(posedge clk) disable iff (rst)
-    !modify_valid || modify_index == issue)
+    !modify_valid || modify_index == issue_index)
     else $error("mie_write_path: decided write is not at the issue point");
   tag_for_tagging_write: assert property (@(posedge clk) disable iff (rst)
     !tag_now || entry_state[tag_index] == TAGGING)

@@ -12,7 +12,9 @@ RTL := $(foreach unit,$(UNITS),$(ROOT)/rtl/$(unit).sv)
 MODELS := $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_64x256.sv
 BENCH := datapath_control.sv ring_stand_in.sv keys_stand_in.sv datapath_tb.sv
 SOURCES := verilator.vlt $(RTL) $(MODELS) $(KIT_CELLS)
-TESTS := latency traffic throughput sweep wrap faults reset
+TESTS := latency traffic throughput backpressure sweep wrap faults reset
+# the wrap bit of the queue pointers shows only at some seeds
+FULL_QUEUE_SEEDS := 1 3 4 6
 TWO_ROUND_TESTS := latency traffic throughput
 SEED ?= 1
 
@@ -20,9 +22,9 @@ LINT := --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps
 FLAGS := --binary --timing --assert --timescale 1ns/1ps --build-jobs $(JOBS) -O3 -Wno-fatal -Wno-lint -Wno-style \
          -Wno-SPECIFYIGN --x-assign unique --x-initial unique
 
-.PHONY: all lint $(TESTS) two-rounds clean
+.PHONY: all lint $(TESTS) full_queue two-rounds clean
 
-all: lint $(TESTS) two-rounds
+all: lint $(TESTS) full_queue two-rounds
 
 lint:
 	$(VERILATOR) $(LINT) --top-module mie $(SOURCES) $(ROOT)/rtl/mie_ring.sv $(ROOT)/rtl/mie_ring_node.sv $(ROOT)/rtl/mie_keys.sv
@@ -36,6 +38,13 @@ $(TESTS): %: $(BUILD)/Vdatapath_tb
 	$< +test=$* +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) > $(BUILD)/$*.log 2>&1; status=$$?; \
 	  tail -n 30 $(BUILD)/$*.log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/$*.log \
 	  && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BUILD)/$*.log
+
+full_queue: $(BUILD)/Vdatapath_tb
+	for seed in $(FULL_QUEUE_SEEDS); do \
+	  $< +test=full_queue +seed=$$seed > $(BUILD)/full_queue.$$seed.log 2>&1; status=$$?; tail -n 3 $(BUILD)/full_queue.$$seed.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/full_queue.$$seed.log \
+	    && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BUILD)/full_queue.$$seed.log || exit 1; \
+	done
 
 # two rounds a pass: 6 cycles a line and an 18-cycle latency
 $(BUILD)/rounds2/Vdatapath_tb: $(SOURCES) $(BENCH)

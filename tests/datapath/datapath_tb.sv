@@ -250,8 +250,10 @@ module datapath_tb #(
 
   // A line may be written once for each read of it, or once after the commit
   // before its first read, and only a line already written may be read.
+  int counter_limit = 256;
+
   function automatic bit may_write(input int index);
-    return !lines[index].forbidden && lines[index].known
+    return !lines[index].forbidden && lines[index].known && 32'(lines[index].ctr) < counter_limit
         && (lines[index].phase == LINE_IDLE || lines[index].phase == LINE_HOLDING);
   endfunction
 
@@ -477,6 +479,15 @@ module datapath_tb #(
   end
 
   // sequences
+  // Waits poll at the clock, which also keeps the simulator's code generation
+  // away from waits on array elements.
+  task automatic wait_until_accept();
+    @(posedge clk_core);
+    while (!(mc_rd_valid && mc_rd_ready)) begin
+      @(posedge clk_core);
+    end
+  endtask
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -494,7 +505,9 @@ module datapath_tb #(
     datapath_control::clear_start = 1'b1;
     @(negedge clk_core);
     datapath_control::clear_start = 1'b0;
-    wait (u_dut.clear_busy == 1'b0);
+    while (!(u_dut.clear_busy == 1'b0)) begin
+      @(posedge clk_core);
+    end
     @(negedge clk_core);
     datapath_control::key_valid = 1'b1;
     datapath_control::enable = 1'b1;
@@ -540,7 +553,9 @@ module datapath_tb #(
         add_line(addr);
       end
       target_line = line_of[addr];
-      wait (lines[target_line].phase == LINE_WRITING);
+      while (!(lines[target_line].phase == LINE_WRITING)) begin
+        @(posedge clk_core);
+      end
       wait_cycles(1);
     end
     target_line = -1;
@@ -550,7 +565,9 @@ module datapath_tb #(
     target_line = index;
     target_limit = counter;
     while (!(lines[index].phase == LINE_HOLDING && lines[index].known && lines[index].ctr == 8'(counter))) begin
-      wait (lines[index].phase == LINE_IDLE || lines[index].phase == LINE_HOLDING);
+      while (!(lines[index].phase == LINE_IDLE || lines[index].phase == LINE_HOLDING)) begin
+        @(posedge clk_core);
+      end
       if (!lines[index].known) begin
         issue_read(index);
       end
@@ -563,7 +580,9 @@ module datapath_tb #(
   task automatic sweep(input int region);
     datapath_control::sweep_region = 11'(region);
     datapath_control::sweep_request = 1'b1;
-    wait (u_dut.sweep_taken == 1'b1);
+    while (!(u_dut.sweep_taken == 1'b1)) begin
+      @(posedge clk_core);
+    end
     datapath_control::sweep_request = 1'b0;
   endtask
 
@@ -595,12 +614,13 @@ module datapath_tb #(
     add_line(line_address(5, 77));
     index = 0;
     target_line = index;
-    wait (demand_writes_done == 1);
+    while (!(demand_writes_done == 1)) begin
+      @(posedge clk_core);
+    end
     target_line = -1;
     drain(200);
     issue_read(index);
-    wait (mc_rd_valid && mc_rd_ready);
-    @(posedge clk_core);
+    wait_until_accept();
     accepted_at = cycle;
     while (!ee_rd_valid) begin
       @(posedge clk_core);
@@ -631,6 +651,63 @@ module datapath_tb #(
     traffic(30000);
     drain(5000);
     check_faults("traffic");
+  endtask
+
+  // Every port stalls, so both queues fill and empty at the same edges, with
+  // lines outside the window mixed in.
+  task automatic test_backpressure();
+    counter_limit = 200;
+    read_latency_max = 60;
+    read_rate = 40;
+    write_ready_rate = 25;
+    request_ready_rate = 40;
+    output_ready_rate = 30;
+    for (int i = 0; i < 32; i++) begin
+      add_line(line_address($urandom_range(3), $urandom_range(31)));
+    end
+    for (int i = 0; i < 24; i++) begin
+      add_line({5'(BASE + 1 + $urandom_range(3)), 25'($urandom)});
+    end
+    read_issue_rate = 60;
+    write_issue_rate = 80;
+    wait_cycles(150000);
+    read_issue_rate = 0;
+    write_issue_rate = 0;
+    drain(20000);
+    check_faults("backpressure");
+  endtask
+
+  // The write queue fills with lines outside the window while the controller
+  // takes nothing, then lines inside it queue behind them.
+  task automatic test_full_queue();
+    counter_limit = 200;
+    read_latency_max = 10;
+    for (int i = 0; i < 12; i++) begin
+      add_line({5'(BASE + 1 + i % 3), 25'($urandom)});
+    end
+    for (int i = 0; i < 6; i++) begin
+      add_line(line_address(1, i));
+      lines[lines.size() - 1].forbidden = 1'b1;
+    end
+    for (int round = 0; round < 64; round++) begin
+      write_ready_rate = 0;
+      write_issue_rate = 100;
+      read_issue_rate = 50;
+      wait_cycles(200);
+      if (u_dut.u_write_path.occupancy != 4'd8) begin
+        fail($sformatf("write queue holds %0d lines with the controller stalled", u_dut.u_write_path.occupancy));
+      end
+      foreach (lines[i]) begin
+        lines[i].forbidden = 1'b0;
+      end
+      wait_cycles(100);
+      write_ready_rate = 100;
+      wait_cycles(300);
+      write_issue_rate = 0;
+      read_issue_rate = 0;
+      drain(3000);
+    end
+    check_faults("full queue");
   endtask
 
   task automatic test_throughput();
@@ -676,7 +753,9 @@ module datapath_tb #(
     replayed = line_address(2, 9000);
     old_copy = memory[replayed];
     write_line_until(line_of[replayed], 2);
-    wait (lines[line_of[replayed]].phase == LINE_HOLDING);
+    while (!(lines[line_of[replayed]].phase == LINE_HOLDING)) begin
+      @(posedge clk_core);
+    end
     drain(2000);
     lines[line_of[replayed]].forbidden = 1'b1;
     memory[replayed] = old_copy;
@@ -749,11 +828,17 @@ module datapath_tb #(
 
     // the wrap, then the two that wait
     target_line = wrap_index;
-    wait (lines[wrap_index].phase == LINE_WRITING);
+    while (!(lines[wrap_index].phase == LINE_WRITING)) begin
+      @(posedge clk_core);
+    end
     target_line = old_wrap_index;
-    wait (lines[old_wrap_index].phase == LINE_WRITING);
+    while (!(lines[old_wrap_index].phase == LINE_WRITING)) begin
+      @(posedge clk_core);
+    end
     target_line = other_index;
-    wait (lines[other_index].phase == LINE_WRITING);
+    while (!(lines[other_index].phase == LINE_WRITING)) begin
+      @(posedge clk_core);
+    end
     target_line = -1;
     lines[wrap_index].forbidden = 1'b1;
     lines[old_wrap_index].forbidden = 1'b1;
@@ -804,7 +889,9 @@ module datapath_tb #(
     add_line(line_address(7, 3));
     index = 0;
     target_line = index;
-    wait (demand_writes_done == 1);
+    while (!(demand_writes_done == 1)) begin
+      @(posedge clk_core);
+    end
     target_line = -1;
     drain(500);
 
@@ -812,7 +899,9 @@ module datapath_tb #(
     lines[index].known = 1'b1;
     lines[index].epoch = 24'd3;
     target_line = index;
-    wait (demand_writes_done == 2);
+    while (!(demand_writes_done == 2)) begin
+      @(posedge clk_core);
+    end
     target_line = -1;
     drain(500);
     expected_faults = 1;
@@ -901,7 +990,9 @@ module datapath_tb #(
     datapath_control::clear_start = 1'b1;
     @(negedge clk_core);
     datapath_control::clear_start = 1'b0;
-    wait (u_dut.clear_busy == 1'b0);
+    while (!(u_dut.clear_busy == 1'b0)) begin
+      @(posedge clk_core);
+    end
     @(negedge clk_core);
     datapath_control::key_valid = 1'b1;
     expected_faults = 0;
@@ -921,7 +1012,9 @@ module datapath_tb #(
     if (!$value$plusargs("cycles=%d", limit)) begin
       limit = 2000000;
     end
-    wait (cycle >= limit);
+    while (!(cycle >= limit)) begin
+      @(posedge clk_core);
+    end
     $display("BENCH FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
@@ -945,6 +1038,8 @@ module datapath_tb #(
       "wrap": test_wrap();
       "faults": test_faults();
       "reset": test_reset();
+      "backpressure": test_backpressure();
+      "full_queue": test_full_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3,6 +3,7 @@
 module mie_keys (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         commit_request,
   input  logic [255:0] commit_key,
   input  logic [4:0]   commit_base,

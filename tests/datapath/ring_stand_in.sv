@@ -3,6 +3,7 @@
 module mie_ring (
   input  logic         clk_ring,
   input  logic         rst_ring,
+  input  logic         scan_en,
   input  logic         clk_core,
   input  logic         rst_core,
   input  logic [15:0]  ring_in_data,
