@@ -448,9 +448,11 @@ cycle, clears the region table to {0, 0} (256 cycles), and sets the key-valid
 bit. When the ring sees the commit done,
 it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and clears
 ``STATUS.commit_pending``, so the same key cannot be committed again without
-being written again. A write that sets ``CTRL.enable`` is ignored while a commit
-is pending, so a commit made while the engine is enabled waits until software
-clears the enable. Traffic resumes when software sets ``CTRL.enable``. After a commit
+being written again. While a commit is pending, writes to the key words and ``BASE`` are
+ignored, and so is a write of ``CTRL`` that sets the enable (both of its bits
+are then left as they were). A commit made while the engine is enabled
+therefore waits until software clears the enable. A sweep requested while a
+commit is pending is sent to the core once the commit is done. Traffic resumes when software sets ``CTRL.enable``. After a commit
 every line of the window counts as counter 0 in epoch 0, so the encryption
 engine initializes the window by writing it.
 

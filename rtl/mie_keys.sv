@@ -1,6 +1,7 @@
 module mie_keys (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         commit_request,
   input  logic [255:0] commit_key,
   input  logic [4:0]   commit_base,
@@ -109,7 +110,7 @@ module mie_keys (
   mie_clock_gate u_shadow_gate (
     .clk         (clk),
     .enable      (capture),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
 
@@ -122,7 +123,7 @@ module mie_keys (
   mie_clock_gate u_key_gate (
     .clk         (clk),
     .enable      (load || rst),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
 

@@ -3,6 +3,7 @@ module mie_ring (
   input  logic         rst_ring,
   input  logic         clk_core,
   input  logic         rst_core,
+  input  logic         scan_en,
   input  logic [15:0]  ring_in_data,
   input  logic         ring_in_frame,
   input  logic [4:0]   ring_node_id,
@@ -136,7 +137,7 @@ module mie_ring (
     mie_clock_gate u_gate (
       .clk         (clk_ring),
       .enable      (key_load || key_erase || rst_ring),
-      .test_enable (1'b0),
+      .test_enable (scan_en),
       .gated_clk   (key_clk)
     );
 
@@ -385,7 +386,7 @@ module mie_ring (
   mie_clock_gate u_ring_snapshot_gate (
     .clk         (clk_ring),
     .enable      (snapshot_capture),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (ring_snapshot_clk)
   );
 
@@ -410,7 +411,7 @@ module mie_ring (
   mie_clock_gate u_core_snapshot_gate (
     .clk         (clk_core),
     .enable      (snapshot_load),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (core_snapshot_clk)
   );
 

@@ -121,6 +121,7 @@ module ring_tb;
     .rst_ring       (rst_ring),
     .clk_core       (clk_core),
     .rst_core       (rst_core),
+    .scan_en        (1'b0),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_node_id   (NODE_ID),
@@ -145,6 +146,7 @@ module ring_tb;
   mie_keys u_keys (
     .clk            (clk_core),
     .rst            (rst_core),
+    .scan_en        (1'b0),
     .commit_request (commit_request),
     .commit_key     (commit_key),
     .commit_base    (commit_base),
