@@ -128,6 +128,7 @@ module mie #(
   mie_ring u_ring (
     .clk_ring       (clk_ring_group),
     .rst_ring       (rst_ring),
+    .scan_en        (scan_en),
     .clk_core       (clk_grp[GROUP_WEST]),
     .rst_core       (rst_core),
     .ring_in_data   (ring_in_data),
@@ -154,6 +155,7 @@ module mie #(
   mie_keys u_keys (
     .clk            (clk_grp[GROUP_CENTRE]),
     .rst            (rst_core),
+    .scan_en        (scan_en),
     .commit_request (commit_request),
     .commit_key     (commit_key),
     .commit_base    (commit_base),
