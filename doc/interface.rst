@@ -214,8 +214,9 @@ counter field of the return and ``ee_rd_epoch`` the epoch used for the check.
 On an idle engine ``ee_rd_valid`` rises at most 15 rising edges after the edge
 that accepted the return (14 in the present pipeline). ``mc_rd_ready`` falls
 only while the read queue is full (the encryption engine holding
-``ee_rd_ready`` low), while the engine has no valid key, and during a core
-reset.
+``ee_rd_ready`` low, or returns arriving faster than one a slot), while the
+engine has no valid key, while a commit is being carried out, and during a
+core reset.
 
 Demand writes
 -------------
@@ -283,7 +284,8 @@ During the sweep each line of the region is in one of three states.
        own write is accepted
      - E + 1
    * - window
-     - requested on ``mc_rf`` and not yet new
+     - presented on ``mc_rf`` (from the edge after ``mc_rf_valid`` rises)
+       and not yet new
      - E
    * - old
      - not yet requested, and w until its own write is accepted
@@ -329,8 +331,9 @@ Collisions
    * - requests that meet
      - outcome
    * - a demand return of a window line and that line's write-back
-     - checked under E if returned before the write-back is accepted (the
-       controller's order rule makes this the only case), under E + 1 after
+     - checked under E if accepted before or at the edge that accepts the
+       write-back (the controller's order rule makes this the only case),
+       under E + 1 after
    * - a read of w during its own refresh
      - under E until its write is accepted on ``mc_wr``, under E + 1 after
    * - two writes of one region in adjacent slots
@@ -443,8 +446,8 @@ all 16 key words and ``BASE``, clears ``CTRL.enable`` and writes
 ``CMD.commit``. A commit with ``KEY_WRITTEN`` not all ones is refused and sets
 ``STATUS.commit_refused``, which the next commit that is taken clears. Otherwise ``STATUS.commit_pending`` is set, and the
 core waits until it is disabled and idle (no transfer inside, no refresh
-running, no write waiting). It then loads the 256-bit key and the base in one
-cycle, clears the region table to {0, 0} (256 cycles), and sets the key-valid
+running, no write waiting). It then holds ``mc_rd_ready`` low, waits until no
+return is left inside, loads the 256-bit key and the base in one cycle, clears the region table to {0, 0} (256 cycles), and sets the key-valid
 bit. When the ring sees the commit done,
 it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and clears
 ``STATUS.commit_pending``, so the same key cannot be committed again without
@@ -567,6 +570,10 @@ The engine's behaviour above holds when the neighbours keep these rules.
    fills and the line's refresh return cannot arrive.
 6. ``ring_node_id``, ``test_mode`` and ``scan_en`` are static in functional
    operation.
+7. After a core reset the controller returns or drops every refresh read that
+   it accepted before the reset, before the next commit is made. A refresh
+   return is matched by its slot alone, so a stale one would be taken for the
+   line that a later sweep has in that slot.
 
 Performance
 -----------
