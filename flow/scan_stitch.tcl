@@ -96,12 +96,15 @@ foreach gate $group_gates {
 # clocks (a mux built from gates) is one sink
 set units {}
 set sink_pins {}
+set sink_origin {}
 foreach net $group_nets {
+  set origin [lsearch -exact $group_nets $net]
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
     # SRAM clock pins join their region's subtree once the tree is built
     if {![[$inst getMaster] isBlock]} {
       dict lappend sink_pins [$inst getName] $iterm
+      dict set sink_origin [$inst getName] $origin
     }
   }
 }
@@ -123,7 +126,8 @@ dict for {name pins} $sink_pins {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $flops]
-  lappend units [dict create name $name pins $pins flops $flops x [expr {$sum_x / $count}] y [expr {$sum_y / $count}]]
+  lappend units [dict create name $name pins $pins flops $flops origin [dict get $sink_origin $name] \
+    x [expr {$sum_x / $count}] y [expr {$sum_y / $count}]]
 }
 set total 0
 foreach unit $units {
@@ -299,14 +303,15 @@ proc snake {flops} {
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set group_file [open $::env(RESULTS_DIR)/scan_groups.txt w]
 puts $chain_file "# chain group clock scan_in scan_out length: then one flop a line, from scan_in, with the polarity at its SI"
-puts $group_file "# group gate flops, then one clock sink a line: group pin flops"
+puts $group_file "# group gate flops, then one clock sink a line: group instance/pins flops group_in_the_rtl"
 
 for {set group 0} {$group < $groups} {incr group} {
   set flops {}
   foreach unit $group_units($group) {
     lappend flops {*}[dict get $unit flops]
     set pins [lmap pin [dict get $unit pins] {[$pin getMTerm] getName}]
-    puts $group_file [format "sink %d %s/%s %d" $group [string map {\\ ""} [dict get $unit name]] [join $pins ,] [llength [dict get $unit flops]]]
+    puts $group_file [format "sink %d %s/%s %d %d" $group [string map {\\ ""} [dict get $unit name]] [join $pins ,] \
+      [llength [dict get $unit flops]] [dict get $unit origin]]
   }
   puts $group_file [format "group %d %s %d" $group [plain_name [lindex $group_gates $group]] [llength $flops]]
 
