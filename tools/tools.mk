@@ -127,7 +127,7 @@ equivalence: place
 	$(GATESYN) ref --top mie -G ROUNDS_PER_PASS=$(ROUNDS_PER_PASS) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail $(EQ_DIR)/ref.log; exit 1)
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
-	env PLACED_ODB=$(PLACED_ODB) CANDIDATE=$(EQ_DIR)/in/net.v $(LAYPNR) -exit $(MIE_ROOT)/tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	env PLACED_ODB=$(PLACED_ODB) SCAN_GROUPS=$(RESULTS)/scan_groups.txt CANDIDATE=$(EQ_DIR)/in/net.v $(LAYPNR) -exit $(MIE_ROOT)/tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,]|]|; s|@WALL@|$(EQ_WALL)|; s|@THREADS@|$(THREADS)|" \
 	  $(MIE_ROOT)/tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict" run.log; exit $$status
