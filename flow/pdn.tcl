@@ -18,11 +18,11 @@ set bump_pitch 50.0
 set bump_start 25.0
 set mesh_width 1.6
 set pair_half 4.0
-set mesh_x_offset [expr {$bump_start - ([$core xMin] - [$die xMin]) / double($dbu) - $pair_half - $mesh_width / 2}]
-set mesh_y_offset [expr {$bump_start - ([$core yMin] - [$die yMin]) / double($dbu) - $pair_half - $mesh_width / 2}]
+set mesh_x_offset [expr {$bump_start - ([$core xMin] - [$die xMin]) / double($dbu) - $pair_half}]
+set mesh_y_offset [expr {$bump_start - ([$core yMin] - [$die yMin]) / double($dbu) - $pair_half}]
 set mesh_spacing [expr {2 * $pair_half - $mesh_width}]
 
-# core grid
+# core grid, where a strap's offset is to its centre line
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
