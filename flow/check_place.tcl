@@ -18,7 +18,7 @@ foreach line [split $text "\n"] {
     puts "check_setup: $line"
   }
 }
-if {[regexp -nocase {unconstrained|no clock} $text]} {
+if {[regexp -nocase {unconstrained|unclocked|no clock} $text]} {
   fault "check_setup reports unconstrained endpoints or unclocked registers"
 }
 
