@@ -1,6 +1,6 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/rtl/datapath
-KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 VERILATOR ?= verilator
 JOBS ?= 4
 
@@ -11,6 +11,7 @@ UNITS := mie mie_test mie_clock_gate mie_clock_mux mie_reset_sync mie_sync mie_s
 RTL := $(foreach unit,$(UNITS),$(ROOT)/rtl/$(unit).sv)
 MODELS := $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_64x256.sv
 BENCH := datapath_control.sv ring_stand_in.sv keys_stand_in.sv datapath_tb.sv
+KEYS_BENCH := datapath_control.sv ring_stand_in.sv $(ROOT)/rtl/mie_keys.sv datapath_tb.sv
 SOURCES := verilator.vlt $(RTL) $(MODELS) $(KIT_CELLS)
 TESTS := latency traffic throughput backpressure sweep wrap faults reset
 # the wrap bit of the queue pointers shows only at some seeds
@@ -22,9 +23,9 @@ LINT := --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps
 FLAGS := --binary --timing --assert --timescale 1ns/1ps --build-jobs $(JOBS) -O3 -Wno-fatal -Wno-lint -Wno-style \
          -Wno-SPECIFYIGN --x-assign unique --x-initial unique
 
-.PHONY: all lint $(TESTS) full_queue two-rounds clean
+.PHONY: all lint $(TESTS) full_queue two-rounds commit clean
 
-all: lint $(TESTS) full_queue two-rounds
+all: lint $(TESTS) full_queue two-rounds commit
 
 lint:
 	$(VERILATOR) $(LINT) --top-module mie $(SOURCES) $(ROOT)/rtl/mie_ring.sv $(ROOT)/rtl/mie_ring_node.sv $(ROOT)/rtl/mie_keys.sv
@@ -57,6 +58,16 @@ two-rounds: $(BUILD)/rounds2/Vdatapath_tb
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/rounds2/$$test.log \
 	    && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BUILD)/rounds2/$$test.log || exit 1; \
 	done
+
+# the key unit itself, with the ring's core side driven by the bench
+$(BUILD)/keys/Vdatapath_tb: $(SOURCES) $(KEYS_BENCH)
+	mkdir -p $(BUILD)/keys
+	$(VERILATOR) $(FLAGS) -GREAL_KEYS=1 --top-module datapath_tb -Mdir $(BUILD)/keys $(SOURCES) $(KEYS_BENCH)
+
+commit: $(BUILD)/keys/Vdatapath_tb
+	$< +test=commit +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) > $(BUILD)/keys/commit.log 2>&1; status=$$?; \
+	  tail -n 30 $(BUILD)/keys/commit.log; test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/keys/commit.log \
+	  && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BUILD)/keys/commit.log
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/ctl/ring
-KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 VERILATOR ?= verilator
 JOBS ?= 4
 
