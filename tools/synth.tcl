@@ -50,6 +50,10 @@ set_layout_estimate -figures {derate 0.05}
 # turns out to be constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The ring clock mux is built from kit cells so that case analysis on its
+# select stops one clock; resizing or merging them would undo that.
+set_dont_touch [get_cells -hierarchical {*u_clock_select *u_select_inverter}]
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/mie.v
