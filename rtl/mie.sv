@@ -122,6 +122,8 @@ module mie #(
   logic         key_valid;
   logic         clear_start;
   logic         clear_busy;
+  logic         commit_busy;
+  logic         sweep_hold;
   logic         engine_idle;
   logic         epoch_exhausted;
 
@@ -166,7 +168,9 @@ module mie #(
     .base           (base),
     .key_valid      (key_valid),
     .clear_start    (clear_start),
-    .clear_busy     (clear_busy)
+    .clear_busy     (clear_busy),
+    .commit_busy    (commit_busy),
+    .sweep_hold     (sweep_hold)
   );
 
   // refresh state
@@ -297,6 +301,7 @@ module mie #(
     .rst                (rst_core),
     .scan_en            (scan_en),
     .key_valid          (key_valid),
+    .commit_busy        (commit_busy),
     .base               (base),
     .mc_rd_valid        (mc_rd_valid),
     .mc_rd_ready        (mc_rd_ready),
@@ -422,6 +427,7 @@ module mie #(
     .base               (base),
     .key_valid          (key_valid),
     .clear_busy         (clear_busy),
+    .sweep_hold         (sweep_hold),
     .sweep_request      (sweep_request),
     .sweep_taken        (sweep_taken),
     .running            (refresh_running),

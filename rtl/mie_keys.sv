@@ -12,7 +12,9 @@ module mie_keys (
   output logic [4:0]   base,
   output logic         key_valid,
   output logic         clear_start,
-  input  logic         clear_busy
+  input  logic         clear_busy,
+  output logic         commit_busy,
+  output logic         sweep_hold
 );
 
   // A ring reset clears the key words and the request at one ring edge, and the
@@ -31,8 +33,10 @@ module mie_keys (
 
   state_t       state;
   logic [4:0]   confirm_count;
+  logic         confirmed;
   logic         request_lost;
-  logic         ready;
+  logic         wanted;
+  logic         settled;
   logic         capture;
   logic         load;
   logic         shadow_clk;
@@ -40,9 +44,14 @@ module mie_keys (
   logic [4:0]   shadow_base;
   logic         key_clk;
 
-  assign ready = commit_request && !enable && engine_idle;
-  assign capture = state == IDLE && ready;
-  assign load = state == CONFIRM && ready && confirm_count == 5'(CONFIRM_CYCLES - 1);
+  // engine_idle shows the engine as it was two edges earlier. A commit is taken
+  // only after three cycles of a disabled engine with a request, by when the
+  // write port is closed and sweep starts are held, so only returns can still
+  // enter unseen. mc_rd_ready falls one edge after the capture.
+  assign wanted = commit_request && !enable;
+  assign capture = state == IDLE && wanted && settled && engine_idle;
+  assign confirmed = confirm_count == 5'(CONFIRM_CYCLES - 1);
+  assign load = state == CONFIRM && wanted && confirmed && engine_idle;
 
   // commit sequence
   always_ff @(posedge clk) begin
@@ -50,24 +59,36 @@ module mie_keys (
       state <= IDLE;
       confirm_count <= '0;
       request_lost <= 1'b0;
+      sweep_hold <= 1'b0;
+      settled <= 1'b0;
+      commit_busy <= 1'b0;
       key_valid <= 1'b0;
       clear_start <= 1'b0;
       commit_done <= 1'b0;
     end else begin
+      sweep_hold <= wanted;
+      settled <= sweep_hold && wanted;
       clear_start <= load;
       case (state)
         IDLE: begin
           confirm_count <= '0;
           request_lost <= 1'b0;
           if (capture) begin
+            commit_busy <= 1'b1;
             state <= CONFIRM;
           end
         end
         CONFIRM: begin
-          confirm_count <= confirm_count + 5'd1;
-          if (!ready) begin
+          // Returns accepted up to the edge after the capture drain under the
+          // old key before the load.
+          if (!confirmed) begin
+            confirm_count <= confirm_count + 5'd1;
+          end
+          if (!wanted) begin
+            commit_busy <= 1'b0;
             state <= IDLE;
           end else if (load) begin
+            commit_busy <= 1'b0;
             key_valid <= 1'b0;
             state <= CLEAR_START;
           end

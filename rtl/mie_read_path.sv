@@ -3,6 +3,7 @@ module mie_read_path (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         key_valid,
+  input  logic         commit_busy,
   input  logic [4:0]   base,
 
   // read return from the controller
@@ -258,7 +259,7 @@ module mie_read_path (
       // A return may arrive at every edge while ready is high, so ready stays
       // high only while the queue has room for the one in the input register
       // and the next one.
-      mc_rd_ready <= key_valid && occupancy_next + 4'(mc_rd_ready) <= 4'(ENTRIES - 1);
+      mc_rd_ready <= key_valid && !commit_busy && occupancy_next + 4'(mc_rd_ready) <= 4'(ENTRIES - 1);
 
       if (issue_advance) begin
         issue <= issue + 4'd1;

@@ -6,6 +6,7 @@ module mie_refresh (
   input  logic [4:0]   base,
   input  logic         key_valid,
   input  logic         clear_busy,
+  input  logic         sweep_hold,
 
   // sweep request from the ring
   input  logic         sweep_request,
@@ -427,7 +428,8 @@ module mie_refresh (
   // sweep sum, digests and region state
   assign sweep_started = start_valid && !start_wrapping;
   assign end_request = all_new && !end_sent;
-  assign start_request = sweep_request && !sweep_taken && !running && !start_sent && key_valid && !clear_busy;
+  assign start_request = sweep_request && !sweep_taken && !running && !start_sent && key_valid && !clear_busy
+                      && !sweep_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin

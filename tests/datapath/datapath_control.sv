@@ -9,5 +9,8 @@ package datapath_control;
   logic         sweep_request = 1'b0;
   logic [10:0]  sweep_region = '0;
   logic         fault_clear = 1'b0;
+  logic         commit_request = 1'b0;
+  logic [255:0] commit_key = '0;
+  logic [4:0]   commit_base = '0;
 
 endpackage

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 module datapath_tb #(
-  parameter int ENGINE_ROUNDS = 3
+  parameter int ENGINE_ROUNDS = 3,
+  parameter bit REAL_KEYS = 1'b0
 );
 
   localparam int CYCLES_PER_LINE = 12 / ENGINE_ROUNDS;
@@ -499,19 +500,40 @@ module datapath_tb #(
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
     wait_cycles(6);
-    datapath_control::key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-    datapath_control::base = BASE;
+    if (REAL_KEYS) begin
+      commit_through_keys();
+    end else begin
+      datapath_control::key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      datapath_control::base = BASE;
+      @(negedge clk_core);
+      datapath_control::clear_start = 1'b1;
+      @(negedge clk_core);
+      datapath_control::clear_start = 1'b0;
+      while (!(u_dut.clear_busy == 1'b0)) begin
+        @(posedge clk_core);
+      end
+      @(negedge clk_core);
+      datapath_control::key_valid = 1'b1;
+    end
+    datapath_control::enable = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // a whole commit through the key unit, with the engine disabled
+  task automatic commit_through_keys();
     @(negedge clk_core);
-    datapath_control::clear_start = 1'b1;
-    @(negedge clk_core);
-    datapath_control::clear_start = 1'b0;
-    while (!(u_dut.clear_busy == 1'b0)) begin
+    datapath_control::enable = 1'b0;
+    datapath_control::commit_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    datapath_control::commit_base = BASE;
+    datapath_control::commit_request = 1'b1;
+    while (!(u_dut.commit_done === 1'b1)) begin
       @(posedge clk_core);
     end
     @(negedge clk_core);
-    datapath_control::key_valid = 1'b1;
-    datapath_control::enable = 1'b1;
-    wait_cycles(4);
+    datapath_control::commit_request = 1'b0;
+    while (!(u_dut.commit_done === 1'b0)) begin
+      @(posedge clk_core);
+    end
   endtask
 
   // The engine's idle flag lags its inputs, so quiet must hold for a few cycles.
@@ -1006,6 +1028,317 @@ module datapath_tb #(
     check_faults("traffic after reset");
   endtask
 
+  // The key unit's shadow, seen only to place each read against the capture.
+  logic [255:0] shadow_seen;
+
+  assign shadow_seen = u_dut.u_keys.shadow_key;
+
+  // A read is offered in each cycle from before the commit request to well
+  // after the shadow capture. One accepted up to the load must pass under the
+  // old key, and none may be accepted from the load until the key is valid.
+  task automatic test_commit();
+    localparam int FIRST_OFFSET = -8;
+    localparam int LAST_OFFSET = 32;
+    int          index;
+    int          sweeps_first;
+    int          wraps_first;
+    logic [29:0] addr;
+    int          around [int];
+    read_latency_max = 0;
+    if (!REAL_KEYS) begin
+      fail("the commit test needs the key unit");
+      return;
+    end
+    addr = line_address(6, 10);
+    add_line(addr);
+    index = line_of[addr];
+    target_line = index;
+    while (!(demand_writes_done == 1)) begin
+      @(posedge clk_core);
+    end
+    target_line = -1;
+    drain(500);
+
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      logic [255:0] key_before;
+      logic [255:0] shadow_before;
+      bit           valid_before;
+      longint       capture_edge;
+      longint       load_edge;
+      longint       valid_edge;
+      longint       accept_edge;
+      longint       done_reads;
+      longint       done_writes;
+      bit           requested;
+      bit           issued;
+      int           waited;
+
+      @(negedge clk_core);
+      datapath_control::enable = 1'b0;
+      wait_cycles(8);
+      @(negedge clk_core);
+      datapath_control::commit_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      datapath_control::commit_base = BASE;
+      key_before = u_dut.key;
+      shadow_before = shadow_seen;
+      valid_before = u_dut.key_valid;
+      capture_edge = -1;
+      load_edge = -1;
+      valid_edge = -1;
+      accept_edge = -1;
+      done_reads = demand_reads_done;
+      requested = 1'b0;
+      issued = 1'b0;
+      waited = 0;
+
+      // offsets count from the request to the read's issue
+      while (!(accept_edge >= 0 && demand_reads_done > done_reads && u_dut.commit_done === 1'b1) && waited < 3000) begin
+        if (!requested && waited >= (offset < 0 ? -offset : 0)) begin
+          datapath_control::commit_request = 1'b1;
+          requested = 1'b1;
+        end
+        if (!issued && waited >= (offset < 0 ? 0 : offset)) begin
+          issue_read(index);
+          issued = 1'b1;
+        end
+        @(posedge clk_core);
+        waited++;
+        if (shadow_seen !== shadow_before && capture_edge < 0) begin
+          capture_edge = cycle - 1;
+        end
+        if (u_dut.key !== key_before && load_edge < 0) begin
+          load_edge = cycle - 1;
+        end
+        if (u_dut.key_valid && !valid_before && valid_edge < 0) begin
+          valid_edge = cycle - 1;
+        end
+        valid_before = u_dut.key_valid;
+        if (mc_rd_valid && mc_rd_ready && !mc_rd_refresh) begin
+          accept_edge = cycle;
+          if (load_edge >= 0) begin
+            mismatches_expected[addr] = 1;
+            expected_faults++;
+            if (valid_edge < 0) begin
+              fail($sformatf("offset %0d: read accepted at edge %0d, after the key load at %0d and before the key is valid",
+                             offset, accept_edge, load_edge));
+            end
+          end
+        end
+        @(negedge clk_core);
+      end
+      if (waited >= 3000) begin
+        fail($sformatf("offset %0d: commit or read did not finish", offset));
+      end
+      drain(500);
+      datapath_control::commit_request = 1'b0;
+      while (!(u_dut.commit_done === 1'b0)) begin
+        @(posedge clk_core);
+      end
+      if (capture_edge < 0 || load_edge < 0 || load_edge - capture_edge < 24) begin
+        fail($sformatf("offset %0d: capture at %0d, load at %0d", offset, capture_edge, load_edge));
+      end else if (accept_edge <= load_edge) begin
+        around[int'(accept_edge - capture_edge)] = 1;
+      end
+
+      // the line counts as never read under the new key, and is written again
+      mismatches_expected.delete(addr);
+      lines[index].ctr = '0;
+      lines[index].epoch = '0;
+      lines[index].known = 1'b1;
+      lines[index].read_once = 1'b0;
+      lines[index].phase = LINE_IDLE;
+      @(negedge clk_core);
+      datapath_control::enable = 1'b1;
+      done_writes = demand_writes_done;
+      target_line = index;
+      while (!(demand_writes_done > done_writes)) begin
+        @(posedge clk_core);
+      end
+      target_line = -1;
+      drain(500);
+    end
+
+    begin
+      string taken;
+      taken = "";
+      foreach (around[delta]) begin
+        taken = {taken, $sformatf(" %0d", delta)};
+      end
+      $display("commit: reads accepted before the load, counted from the capture edge:%s", taken);
+    end
+
+    // reads taken in the cycle before the capture, at it and after it drain under the old key
+    for (int delta = -1; delta <= 1; delta++) begin
+      if (!around.exists(delta)) begin
+        fail($sformatf("no read accepted at the capture edge %0d", delta));
+      end
+    end
+    check_faults("commit");
+
+    // A sweep request that reaches the core in the cycles around the commit
+    // request runs either before the commit or after it, never under a load.
+    sweeps_first = 0;
+    for (int offset = -3; offset <= 3; offset++) begin
+      logic [255:0] key_before;
+      bit           requested;
+      bit           swept;
+      bit           loaded;
+      int           waited;
+
+      @(negedge clk_core);
+      datapath_control::enable = 1'b0;
+      wait_cycles(8);
+      @(negedge clk_core);
+      datapath_control::commit_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      datapath_control::sweep_region = 11'd7;
+      key_before = u_dut.key;
+      requested = 1'b0;
+      swept = 1'b0;
+      loaded = 1'b0;
+      waited = 0;
+      while (!(loaded && swept && !datapath_control::commit_request && u_dut.commit_done === 1'b0
+               && u_dut.refresh_running === 1'b0) && waited < 400000) begin
+        if (!requested && waited >= (offset < 0 ? -offset : 0)) begin
+          datapath_control::commit_request = 1'b1;
+          requested = 1'b1;
+        end
+        if (!swept && !datapath_control::sweep_request && waited >= (offset < 0 ? 0 : offset)) begin
+          datapath_control::sweep_request = 1'b1;
+        end
+        @(posedge clk_core);
+        waited++;
+        if (u_dut.sweep_taken === 1'b1 && datapath_control::sweep_request) begin
+          swept = 1'b1;
+          sweeps_first += int'(!loaded);
+        end
+        if (u_dut.key !== key_before) begin
+          loaded = 1'b1;
+          key_before = u_dut.key;
+          if (u_dut.refresh_running !== 1'b0 || u_dut.u_refresh.start_sent !== 1'b0) begin
+            fail($sformatf("sweep offset %0d: key loaded while a refresh runs", offset));
+          end
+        end
+        @(negedge clk_core);
+        if (swept) begin
+          datapath_control::sweep_request = 1'b0;
+        end
+        if (u_dut.commit_done === 1'b1) begin
+          datapath_control::commit_request = 1'b0;
+        end
+      end
+      if (waited >= 400000) begin
+        fail($sformatf("sweep offset %0d: loaded %0d, swept %0d, done %0d, running %0d", offset, loaded, swept,
+                       u_dut.commit_done, u_dut.refresh_running));
+        return;
+      end
+      // every line of the unwritten region fails its check
+      if (u_dut.fault_count != 16'(expected_faults + REGION_LINES)) begin
+        fail($sformatf("sweep offset %0d: fault count %0d, expected %0d", offset, u_dut.fault_count,
+                       expected_faults + REGION_LINES));
+      end
+      @(negedge clk_core);
+      datapath_control::fault_clear = 1'b1;
+      @(negedge clk_core);
+      datapath_control::fault_clear = 1'b0;
+      expected_faults = 0;
+      datapath_control::enable = 1'b1;
+      wait_cycles(4);
+    end
+    $display("commit: %0d of 7 sweeps requested around a commit ran before its load", sweeps_first);
+    check_faults("sweep around a commit");
+
+    // A wrapping write taken in the last cycles of an open write port starts
+    // its refresh, and a commit waiting for the enable to fall waits for it.
+    wraps_first = 0;
+    addr = line_address(8, 100);
+    add_line(addr);
+    index = line_of[addr];
+    for (int offset = -2; offset <= 2; offset++) begin
+      logic [255:0] key_before;
+      longint       load_edge;
+      longint       write_edge;
+      bit           disabled;
+      bit           presented;
+      int           waited;
+      int           faults_expected;
+
+      // a fresh table, so that the region starts at epoch 0
+      commit_through_keys();
+      @(negedge clk_core);
+      datapath_control::enable = 1'b1;
+      lines[index].ctr = '0;
+      lines[index].epoch = '0;
+      lines[index].known = 1'b1;
+      lines[index].read_once = 1'b0;
+      lines[index].phase = LINE_IDLE;
+      write_line_until(index, 255);
+      drain(2000);
+      @(negedge clk_core);
+      datapath_control::commit_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      datapath_control::commit_request = 1'b1;
+      wait_cycles(10);
+      @(negedge clk_core);
+      key_before = u_dut.key;
+      load_edge = -1;
+      write_edge = -1;
+      disabled = 1'b0;
+      presented = 1'b0;
+      waited = 0;
+      while (!(load_edge >= 0 && write_edge >= 0 && !datapath_control::commit_request && u_dut.commit_done === 1'b0
+               && u_dut.refresh_running === 1'b0 && u_dut.engine_idle === 1'b1) && waited < 400000) begin
+        if (!disabled && waited >= (offset < 0 ? -offset : 0)) begin
+          datapath_control::enable = 1'b0;
+          disabled = 1'b1;
+        end
+        if (!presented && waited >= (offset < 0 ? 0 : offset)) begin
+          target_line = index;
+          presented = 1'b1;
+        end
+        @(posedge clk_core);
+        waited++;
+        if (ee_wr_valid && ee_wr_ready && ee_wr_addr == addr) begin
+          write_edge = cycle;
+          target_line = -1;
+        end
+        if (u_dut.key !== key_before && load_edge < 0) begin
+          load_edge = cycle - 1;
+          if (u_dut.refresh_running !== 1'b0 || u_dut.u_write_path.occupancy != 4'd0) begin
+            fail($sformatf("wrap offset %0d: key loaded with a write or a refresh inside", offset));
+          end
+        end
+        @(negedge clk_core);
+        if (u_dut.commit_done === 1'b1) begin
+          datapath_control::commit_request = 1'b0;
+          datapath_control::enable = 1'b1;
+        end
+      end
+      if (waited >= 400000) begin
+        fail($sformatf("wrap offset %0d: write at %0d, load at %0d, done %0d, running %0d", offset, write_edge, load_edge,
+                       u_dut.commit_done, u_dut.refresh_running));
+        return;
+      end
+      wait_cycles(10);
+      wait_refresh_end(400000);
+      drain(2000);
+
+      // A wrap under the new key finds a cleared digest and adds a digest fault.
+      faults_expected = REGION_LINES - 1 + int'(write_edge > load_edge);
+      wraps_first += int'(write_edge < load_edge);
+      if (u_dut.fault_count != 16'(faults_expected)) begin
+        fail($sformatf("wrap offset %0d: fault count %0d, expected %0d (write at %0d, load at %0d, first kind %0d at %h)",
+                       offset, u_dut.fault_count, faults_expected, write_edge, load_edge, u_dut.fault_kind,
+                       u_dut.fault_addr));
+      end
+      @(negedge clk_core);
+      datapath_control::fault_clear = 1'b1;
+      @(negedge clk_core);
+      datapath_control::fault_clear = 1'b0;
+      wait_cycles(4);
+    end
+    $display("commit: %0d of 5 wrapping writes at the enable's fall ran before the load", wraps_first);
+    check_faults("wrap around a commit");
+  endtask
+
   // watchdog
   initial begin
     longint limit;
@@ -1040,6 +1373,7 @@ module datapath_tb #(
       "reset": test_reset();
       "backpressure": test_backpressure();
       "full_queue": test_full_queue();
+      "commit": test_commit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

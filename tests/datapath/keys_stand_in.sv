@@ -14,13 +14,21 @@ module mie_keys (
   output logic [4:0]   base,
   output logic         key_valid,
   output logic         clear_start,
-  input  logic         clear_busy
+  input  logic         clear_busy,
+  output logic         commit_busy,
+  output logic         sweep_hold
 );
 
+  // named as in the key unit, for the bench's commit test
+  logic [255:0] shadow_key;
+
+  assign shadow_key = '0;
   assign commit_done = 1'b0;
   assign key = datapath_control::key;
   assign base = datapath_control::base;
   assign key_valid = datapath_control::key_valid && !rst;
   assign clear_start = datapath_control::clear_start;
+  assign commit_busy = 1'b0;
+  assign sweep_hold = 1'b0;
 
 endmodule

@@ -29,9 +29,9 @@ module mie_ring (
 
   assign ring_out_data = ring_in_data;
   assign ring_out_frame = ring_in_frame;
-  assign commit_request = 1'b0;
-  assign commit_key = '0;
-  assign commit_base = '0;
+  assign commit_request = datapath_control::commit_request;
+  assign commit_key = datapath_control::commit_key;
+  assign commit_base = datapath_control::commit_base;
   assign enable = datapath_control::enable;
   assign irq_enable = datapath_control::irq_enable;
   assign sweep_request = datapath_control::sweep_request;

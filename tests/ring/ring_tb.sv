@@ -84,6 +84,8 @@ module ring_tb;
   logic         key_valid;
   logic         clear_start;
   logic         clear_busy;
+  logic         commit_busy;
+  logic         sweep_hold;
   logic         engine_idle;
 
   mie_test u_test (
@@ -157,7 +159,9 @@ module ring_tb;
     .base           (base),
     .key_valid      (key_valid),
     .clear_start    (clear_start),
-    .clear_busy     (clear_busy)
+    .clear_busy     (clear_busy),
+    .commit_busy    (commit_busy),
+    .sweep_hold     (sweep_hold)
   );
 
   // core model: table clear, sweep start, status and a time stamp in the fault fields
@@ -205,7 +209,7 @@ module ring_tb;
         end else begin
           sweep_taken <= 1'b0;
         end
-      end else if (!sweep_taken && sweep_allowed) begin
+      end else if (!sweep_taken && sweep_allowed && !sweep_hold) begin
         sweep_taken <= 1'b1;
         taken_release <= taken_hold;
         sweeps_started++;
@@ -239,14 +243,19 @@ module ring_tb;
     return 1'b0;
   endfunction
 
+  // A load also comes at the end of a read hold, which a core reset ends at once.
+  bit busy_last = 1'b0;
+
   always @(negedge clk_core_pin) begin
     if (watch_keys && (key != last_key || base != last_base)) begin
       key_loads++;
       last_load_at = $realtime;
       check(known_pair(key, base), "core key and base are not one committed pair");
+      check(busy_last || key == '0, "key loaded without a read hold before it");
     end
     last_key = key;
     last_base = base;
+    busy_last = commit_busy;
   end
 
   // clear_start is a single-cycle pulse
