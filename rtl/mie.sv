@@ -190,11 +190,11 @@ module mie #(
 
   // slot requests and the modify stage
   logic         read_request;
-  logic [2:0]   read_index;
+  logic [1:0]   read_index;
   logic [10:0]  read_region;
   logic [13:0]  read_line;
   logic         read_grant;
-  logic [2:0]   modify_index;
+  logic [1:0]   modify_index;
   logic [511:0] read_data;
   logic [29:0]  read_addr;
   logic [7:0]   read_counter;
@@ -204,7 +204,7 @@ module mie #(
   logic [23:0]  read_record_epoch;
 
   logic         write_request;
-  logic [2:0]   write_index;
+  logic [1:0]   write_index;
   logic [10:0]  write_region;
   logic [13:0]  write_line;
   logic         write_waiting;

@@ -44,11 +44,11 @@ module mie_read_path (
 
   // slot
   output logic         read_request,
-  output logic [2:0]   read_index,
+  output logic [1:0]   read_index,
   output logic [10:0]  read_region,
   output logic [13:0]  read_line,
   input  logic         read_grant,
-  input  logic [2:0]   modify_index,
+  input  logic [1:0]   modify_index,
   output logic [511:0] modify_data,
   output logic [29:0]  modify_addr,
   output logic [7:0]   modify_counter,
@@ -68,7 +68,9 @@ module mie_read_path (
 );
 
   localparam logic [1:0] META_READ = 2'd0;
-  localparam int ENTRIES = 8;
+  // A line holds an entry from the edge after its return to 12 or 13 edges after its grant. Reads are granted
+  // in pairs 8 cycles apart, so 3 lines are held when the next must be taken, and ready wants room for one more.
+  localparam int ENTRIES = 4;
 
   // input register
   logic         input_valid;
@@ -137,16 +139,15 @@ module mie_read_path (
   );
 
   // data queue
-  logic [3:0]         tail;
-  logic [3:0]         issue;
-  logic [3:0]         head;
-  logic [2:0]         tail_index;
-  logic [2:0]         issue_index;
-  logic [2:0]         head_index;
+  logic [2:0]         tail;
+  logic [2:0]         issue;
+  logic [2:0]         head;
+  logic [1:0]         tail_index;
+  logic [1:0]         issue_index;
+  logic [1:0]         head_index;
   logic               issue_open;
-  logic [3:0]         occupancy;
-  logic [3:0]         occupancy_next;
-  logic [ENTRIES-1:0] entry_valid;
+  logic [2:0]         occupancy;
+  logic [2:0]         occupancy_next;
   logic [ENTRIES-1:0] entry_issued;
   logic [ENTRIES-1:0] entry_resolved;
   logic [ENTRIES-1:0] entry_mismatch;
@@ -159,7 +160,7 @@ module mie_read_path (
   logic [23:0]        entry_epoch [ENTRIES];
 
   logic               result_now;
-  logic [2:0]         result_index;
+  logic [1:0]         result_index;
   logic               result_mismatch;
   logic               issue_advance;
   logic               output_load;
@@ -177,8 +178,8 @@ module mie_read_path (
     logic         known;
     logic [23:0]  epoch;
 
-    assign fill = allocate && tail_index == 3'(i);
-    assign record = record_valid && modify_index == 3'(i);
+    assign fill = allocate && tail_index == 2'(i);
+    assign record = record_valid && modify_index == 2'(i);
 
     mie_clock_gate u_line_gate (
       .clk         (clk),
@@ -218,9 +219,9 @@ module mie_read_path (
 
   // issue to the slot arbiter in arrival order, skipping lines outside the window
   // The pointers carry a wrap bit, so a full queue is not taken for an empty one.
-  assign tail_index = tail[2:0];
-  assign issue_index = issue[2:0];
-  assign head_index = head[2:0];
+  assign tail_index = tail[1:0];
+  assign issue_index = issue[1:0];
+  assign head_index = head[1:0];
   assign issue_open = issue != tail;
   assign read_request = issue_open && !entry_issued[issue_index];
   assign read_index = issue_index;
@@ -236,11 +237,11 @@ module mie_read_path (
 
   // tag compare
   assign result_now = tag_valid && tag_meta[7:6] == META_READ;
-  assign result_index = tag_meta[2:0];
+  assign result_index = tag_meta[1:0];
   assign result_mismatch = tag != entry_ecc[result_index][55:0];
 
   assign output_load = !ee_rd_valid && head != tail && entry_resolved[head_index];
-  assign occupancy_next = occupancy + 4'(allocate) - 4'(output_load);
+  assign occupancy_next = occupancy + 3'(allocate) - 3'(output_load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,7 +249,6 @@ module mie_read_path (
       issue <= '0;
       head <= '0;
       occupancy <= '0;
-      entry_valid <= '0;
       entry_issued <= '0;
       entry_resolved <= '0;
       entry_mismatch <= '0;
@@ -259,10 +259,10 @@ module mie_read_path (
       // A return may arrive at every edge while ready is high, so ready stays
       // high only while the queue has room for the one in the input register
       // and the next one.
-      mc_rd_ready <= key_valid && !commit_busy && occupancy_next + 4'(mc_rd_ready) <= 4'(ENTRIES - 1);
+      mc_rd_ready <= key_valid && !commit_busy && occupancy_next + 3'(mc_rd_ready) <= 3'(ENTRIES - 1);
 
       if (issue_advance) begin
-        issue <= issue + 4'd1;
+        issue <= issue + 3'd1;
         entry_issued[issue_index] <= 1'b1;
       end
 
@@ -271,16 +271,12 @@ module mie_read_path (
         entry_mismatch[result_index] <= result_mismatch;
       end
 
-      // A full queue frees its head and fills the same entry at one edge, so
-      // the fill comes last.
       if (output_load) begin
-        head <= head + 4'd1;
-        entry_valid[head_index] <= 1'b0;
+        head <= head + 3'd1;
       end
 
       if (allocate) begin
-        tail <= tail + 4'd1;
-        entry_valid[tail_index] <= 1'b1;
+        tail <= tail + 3'd1;
         entry_issued[tail_index] <= !input_inside;
         entry_resolved[tail_index] <= !input_inside;
         entry_mismatch[tail_index] <= 1'b0;
@@ -342,10 +338,10 @@ module mie_read_path (
     fault_addr <= entry_addr[result_index];
   end
 
-  assign busy = input_valid || occupancy != 4'd0 || ee_rd_valid;
+  assign busy = input_valid || occupancy != 3'd0 || ee_rd_valid;
 
   result_for_queued_read: assert property (@(posedge clk) disable iff (rst)
-    !result_now || (entry_valid[result_index] && entry_issued[result_index] && !entry_resolved[result_index]))
+    !result_now || (entry_issued[result_index] && !entry_resolved[result_index]))
     else $error("mie_read_path: tag for a read that is not in flight");
 
 endmodule

@@ -35,13 +35,13 @@ module mie_write_path (
 
   // slot
   output logic         write_request,
-  output logic [2:0]   write_index,
+  output logic [1:0]   write_index,
   output logic [10:0]  write_region,
   output logic [13:0]  write_line,
   input  logic         write_grant,
   output logic         write_waiting,
   input  logic         modify_valid,
-  input  logic [2:0]   modify_index,
+  input  logic [1:0]   modify_index,
   output logic [511:0] modify_data,
   output logic [29:0]  modify_addr,
   input  logic [23:0]  expected_epoch,
@@ -79,7 +79,9 @@ module mie_write_path (
 );
 
   localparam logic [1:0] META_WRITE = 2'd1;
-  localparam int ENTRIES = 8;
+  // A line holds an entry from the edge after its write to 12 edges after its grant, when the output register takes
+  // it. Writes are granted 3 and 5 cycles apart in turn, so 3 lines are held when the next must be taken, plus 1 for ready.
+  localparam int ENTRIES = 4;
 
   typedef enum logic [2:0] {
     FREE,
@@ -88,8 +90,7 @@ module mie_write_path (
     WAITING,
     TAGGING,
     READY,
-    SENT,
-    COMPLETE
+    DISCARDED
   } entry_state_t;
 
   // input register
@@ -126,58 +127,59 @@ module mie_write_path (
   assign input_inside = input_addr[29:25] == base;
 
   // data queue
+  // A write leaves its entry when the output register takes it, and the output
+  // stage then gives its done pulse, so the queue holds no copy of a line that
+  // waits for the controller.
   entry_state_t [ENTRIES-1:0] entry_state;
   logic [ENTRIES-1:0] entry_wrap;
-  logic [ENTRIES-1:0][7:0] entry_counter;
   logic [511:0]       entry_data [ENTRIES];
   logic [29:0]        entry_addr [ENTRIES];
-  logic [7:0]         entry_ctr [ENTRIES];
-  logic [23:0]        entry_epoch [ENTRIES];
-  logic [ENTRIES-1:0] entry_inside;
+  logic [7:0]         entry_counter [ENTRIES];
   logic [55:0]        entry_tag [ENTRIES];
+  logic [ENTRIES-1:0] entry_inside;
   logic [ENTRIES-1:0] entry_blocking;
 
-  logic [3:0]         tail;
-  logic [3:0]         issue;
-  logic [3:0]         send;
-  logic [3:0]         done;
-  logic [2:0]         tail_index;
-  logic [2:0]         issue_index;
-  logic [2:0]         send_index;
-  logic [2:0]         done_index;
+  logic [2:0]         tail;
+  logic [2:0]         issue;
+  logic [2:0]         head;
+  logic [1:0]         tail_index;
+  logic [1:0]         issue_index;
+  logic [1:0]         head_index;
   logic               issue_open;
-  logic               send_open;
-  logic               done_open;
-  logic [3:0]         occupancy;
-  logic [3:0]         occupancy_next;
+  logic               head_open;
+  logic [2:0]         occupancy;
+  logic [2:0]         occupancy_next;
   logic               tag_now;
-  logic [2:0]         tag_index;
+  logic [1:0]         tag_index;
+  logic               leave;
 
   // The pointers carry a wrap bit, so a full queue is not taken for an empty one.
-  assign tail_index = tail[2:0];
-  assign issue_index = issue[2:0];
-  assign send_index = send[2:0];
-  assign done_index = done[2:0];
+  assign tail_index = tail[1:0];
+  assign issue_index = issue[1:0];
+  assign head_index = head[1:0];
   assign issue_open = issue != tail;
-  assign send_open = send != tail;
-  assign done_open = done != tail;
+  assign head_open = head != tail;
   assign tag_now = tag_valid && tag_meta[7:6] == META_WRITE;
-  assign tag_index = tag_meta[2:0];
+  assign tag_index = tag_meta[1:0];
 
+  // Until its modify stage a write keeps the counter and epoch that it came
+  // with in its ECC fields, which then take the new counter and the tag. A
+  // line outside the window keeps the zero ECC field of its fill.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic         fill;
+    logic         decide;
     logic         tag_fill;
     logic         line_clk;
     logic         tag_clk;
     logic [511:0] data;
     logic [29:0]  addr;
-    logic [7:0]   ctr;
-    logic [23:0]  epoch;
+    logic [7:0]   counter;
     logic         window_hit;
     logic [55:0]  line_tag;
 
-    assign fill = input_valid && tail_index == 3'(i);
-    assign tag_fill = tag_now && tag_index == 3'(i);
+    assign fill = input_valid && tail_index == 2'(i);
+    assign decide = modify_absorb && modify_index == 2'(i);
+    assign tag_fill = tag_now && tag_index == 2'(i);
 
     mie_clock_gate u_line_gate (
       .clk         (clk),
@@ -189,9 +191,15 @@ module mie_write_path (
     always_ff @(posedge line_clk) begin
       data <= input_data;
       addr <= input_addr;
-      ctr <= input_ctr;
-      epoch <= input_epoch;
       window_hit <= input_inside;
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill) begin
+        counter <= input_inside ? input_ctr : 8'd0;
+      end else if (decide) begin
+        counter <= modify_counter;
+      end
     end
 
     mie_clock_gate u_tag_gate (
@@ -202,28 +210,28 @@ module mie_write_path (
     );
 
     always_ff @(posedge tag_clk) begin
-      line_tag <= fill ? 56'd0 : tag;
+      line_tag <= !fill ? tag : input_inside ? {32'd0, input_epoch} : 56'd0;
     end
 
     assign entry_data[i] = data;
     assign entry_addr[i] = addr;
-    assign entry_ctr[i] = ctr;
-    assign entry_epoch[i] = epoch;
-    assign entry_inside[i] = window_hit;
+    assign entry_counter[i] = counter;
     assign entry_tag[i] = line_tag;
+    assign entry_inside[i] = window_hit;
 
     // A tagged write holds back the refresh request of its line until the
     // controller has accepted it. A waiting write does not, since the sweep
     // must pass its line before it can go on.
     assign entry_blocking[i] = window_hit && (entry_state[i] == GRANTED || entry_state[i] == TAGGING
-                                           || entry_state[i] == READY || entry_state[i] == SENT);
+                                           || entry_state[i] == READY);
   end
 
   // refresh request probe
   logic probe_match;
+  logic output_demand;
 
   always_comb begin
-    probe_match = 1'b0;
+    probe_match = output_demand && mc_wr_addr == {base, probe_line};
     for (int i = 0; i < ENTRIES; i++) begin
       if (entry_blocking[i] && entry_addr[i][24:0] == probe_line) begin
         probe_match = 1'b1;
@@ -247,8 +255,8 @@ module mie_write_path (
   logic        discard;
   logic        hold;
 
-  assign write_epoch = entry_epoch[modify_index];
-  assign write_ctr = entry_ctr[modify_index];
+  assign write_epoch = entry_tag[modify_index][23:0];
+  assign write_ctr = entry_counter[modify_index];
   assign epoch_ahead = write_epoch > expected_epoch;
   assign epoch_same = write_epoch == expected_epoch;
   assign wraps = epoch_same && write_ctr == 8'hFF;
@@ -348,19 +356,18 @@ module mie_write_path (
   logic         writeback_turn;
   logic         output_writeback;
   logic         output_wrap;
-  logic [2:0]   output_index;
   logic         accepted;
   logic         accepted_writeback;
   logic         accepted_wrap;
-  logic [2:0]   accepted_index;
+  logic         accepted_demand;
   logic         output_clk;
-  logic         done_now;
 
-  assign send_ready = send_open && entry_state[send_index] == READY;
+  assign send_ready = head_open && entry_state[head_index] == READY;
   assign output_free = !mc_wr_valid && !writeback_loading;
   assign writeback_ok = writeback_request && !staging_busy;
   assign writeback_grant = output_free && writeback_ok && (!send_ready || writeback_turn);
   assign demand_load = output_free && send_ready && !writeback_grant;
+  assign output_demand = mc_wr_valid && !output_writeback;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -381,12 +388,10 @@ module mie_write_path (
   always_ff @(posedge clk) begin
     if (demand_load || writeback_loading) begin
       output_writeback <= writeback_loading;
-      output_wrap <= entry_wrap[send_index];
-      output_index <= send_index;
+      output_wrap <= entry_wrap[head_index];
     end
     accepted_writeback <= output_writeback;
     accepted_wrap <= output_wrap;
-    accepted_index <= output_index;
   end
 
   mie_clock_gate u_output_gate (
@@ -402,39 +407,43 @@ module mie_write_path (
       mc_wr_data <= staging_data;
       mc_wr_ecc <= writeback_ecc;
     end else begin
-      mc_wr_addr <= entry_addr[send_index];
-      mc_wr_data <= entry_data[send_index];
-      mc_wr_ecc <= {entry_counter[send_index], entry_tag[send_index]};
+      mc_wr_addr <= entry_addr[head_index];
+      mc_wr_data <= entry_data[head_index];
+      mc_wr_ecc <= {entry_counter[head_index], entry_tag[head_index]};
     end
   end
 
   // The acceptance reaches the refresh pointers one edge late, so a read
   // returned at the edge of a write-back's acceptance still counts as before it.
+  assign accepted_demand = accepted && !accepted_writeback;
   assign writeback_accept = accepted && accepted_writeback;
-  assign wrap_accept = accepted && !accepted_writeback && accepted_wrap;
+  assign wrap_accept = accepted_demand && accepted_wrap;
 
   // queue state
-  assign done_now = done_open && entry_state[done_index] == COMPLETE;
-  assign occupancy_next = occupancy + 4'(input_valid) - 4'(done_now);
+  // A discarded write leaves only after the write ahead of it in the output
+  // stage has had its done pulse, so the pulses keep the order of ee_wr.
+  logic discard_leave;
+
+  assign discard_leave = head_open && entry_state[head_index] == DISCARDED && !output_demand && !accepted_demand;
+  assign leave = demand_load || discard_leave;
+  assign occupancy_next = occupancy + 3'(input_valid) - 3'(leave);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= '0;
       issue <= '0;
-      send <= '0;
-      done <= '0;
+      head <= '0;
       occupancy <= '0;
       entry_wrap <= '0;
       ee_wr_ready <= 1'b0;
       ee_wr_done <= 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
         entry_state[i] <= FREE;
-        entry_counter[i] <= '0;
       end
     end else begin
       occupancy <= occupancy_next;
-      ee_wr_ready <= enable && key_valid && !waiting_next && occupancy_next + 4'(ee_wr_ready) <= 4'(ENTRIES - 1);
-      ee_wr_done <= done_now;
+      ee_wr_ready <= enable && key_valid && !waiting_next && occupancy_next + 3'(ee_wr_ready) <= 3'(ENTRIES - 1);
+      ee_wr_done <= discard_leave || accepted_demand;
 
       if (write_grant) begin
         entry_state[issue_index] <= GRANTED;
@@ -444,63 +453,52 @@ module mie_write_path (
         if (hold) begin
           entry_state[modify_index] <= WAITING;
         end else if (discard) begin
-          entry_state[modify_index] <= COMPLETE;
+          entry_state[modify_index] <= DISCARDED;
         end else begin
           entry_state[modify_index] <= TAGGING;
-          entry_counter[modify_index] <= modify_counter;
           entry_wrap[modify_index] <= wraps;
         end
       end
 
       if ((modify_valid && !hold) || issue_skip) begin
-        issue <= issue + 4'd1;
+        issue <= issue + 3'd1;
       end
 
       if (tag_now) begin
         entry_state[tag_index] <= READY;
       end
 
-      if (demand_load) begin
-        entry_state[send_index] <= SENT;
-        send <= send + 4'd1;
-      end else if (send_open && entry_state[send_index] == COMPLETE) begin
-        send <= send + 4'd1;
-      end
-
-      if (accepted && !accepted_writeback) begin
-        entry_state[accepted_index] <= COMPLETE;
-      end
-
       // A full queue frees its oldest entry and fills the same one at one
       // edge, so the fill comes last.
-      if (done_now) begin
-        entry_state[done_index] <= FREE;
-        done <= done + 4'd1;
+      if (leave) begin
+        entry_state[head_index] <= FREE;
+        head <= head + 3'd1;
       end
 
       if (input_valid) begin
-        tail <= tail + 4'd1;
+        tail <= tail + 3'd1;
         entry_state[tail_index] <= input_inside ? QUEUED : READY;
-        entry_counter[tail_index] <= '0;
         entry_wrap[tail_index] <= 1'b0;
       end
     end
   end
 
+  // The output register still holds an accepted write in the cycle after its
+  // acceptance, since it loads only once empty.
   logic done_clk;
 
   mie_clock_gate u_done_gate (
     .clk         (clk),
-    .enable      (done_now || rst),
+    .enable      (discard_leave || accepted_demand || rst),
     .test_enable (scan_en),
     .gated_clk   (done_clk)
   );
 
   always_ff @(posedge done_clk) begin
-    ee_wr_done_addr <= entry_addr[done_index];
+    ee_wr_done_addr <= accepted_demand ? mc_wr_addr : entry_addr[head_index];
   end
 
-  assign busy = input_valid || occupancy != 4'd0 || mc_wr_valid || writeback_loading;
+  assign busy = input_valid || occupancy != 3'd0 || mc_wr_valid || writeback_loading || accepted;
 
   decision_at_issue: assert property (@(posedge clk) disable iff (rst)
     !modify_valid || modify_index == issue_index)

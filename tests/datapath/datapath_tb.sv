@@ -153,6 +153,7 @@ module datapath_tb #(
   int           read_latency_max = 30;
   int           read_rate = 100;
   int           write_ready_rate = 100;
+  bit           write_ready_held = 1'b0;
   int           request_ready_rate = 100;
   int           output_ready_rate = 100;
   bit           return_active = 1'b0;
@@ -474,8 +475,12 @@ module datapath_tb #(
       end
 
       // the controller takes a write only once the reads of its line accepted before it are returned
-      mc_wr_ready <= mc_wr_valid && !(mc_wr_valid && mc_wr_ready) && !read_pending(mc_wr_addr)
-                     && chance(write_ready_rate);
+      if (write_ready_held) begin
+        mc_wr_ready <= 1'b1;
+      end else begin
+        mc_wr_ready <= mc_wr_valid && !(mc_wr_valid && mc_wr_ready) && !read_pending(mc_wr_addr)
+                       && chance(write_ready_rate);
+      end
     end
   end
 
@@ -716,7 +721,7 @@ module datapath_tb #(
       write_issue_rate = 100;
       read_issue_rate = 50;
       wait_cycles(200);
-      if (u_dut.u_write_path.occupancy != 4'd8) begin
+      if (u_dut.u_write_path.occupancy != 3'(u_dut.u_write_path.ENTRIES)) begin
         fail($sformatf("write queue holds %0d lines with the controller stalled", u_dut.u_write_path.occupancy));
       end
       foreach (lines[i]) begin
@@ -732,26 +737,58 @@ module datapath_tb #(
     check_faults("full queue");
   endtask
 
-  task automatic test_throughput();
+  // Streams of reads, of writes or of both, each as fast as the engine takes
+  // them. The mixed stream runs once with the controller's write ready that
+  // follows valid, and once with both ready ports held high.
+  task automatic test_throughput(input string stream, input bit ready_held);
     longint lines_done;
     longint window;
+    int     absorbs;
     read_latency_max = 0;
-    for (int i = 0; i < 96; i++) begin
-      add_line(line_address(i % 8, i));
+    write_ready_held = ready_held;
+    if (stream == "write") begin
+      // every line is written once, since a second write would need a read
+      for (int i = 0; i < 4096; i++) begin
+        add_line(line_address(i % 8, i));
+      end
+    end else begin
+      for (int i = 0; i < 96; i++) begin
+        add_line(line_address(i % 8, i));
+      end
     end
-    read_issue_rate = 100;
-    write_issue_rate = 100;
+    if (stream == "read") begin
+      foreach (lines[i]) begin
+        target_line = i;
+        while (!(lines[i].phase == LINE_WRITING)) begin
+          @(posedge clk_core);
+        end
+      end
+      target_line = -1;
+      drain(2000);
+    end
+    read_issue_rate = stream == "write" ? 0 : 100;
+    write_issue_rate = stream == "read" ? 0 : 100;
     wait_cycles(3000);
     first_completion = -1;
     demand_reads_done = 0;
     demand_writes_done = 0;
-    wait_cycles(12000);
+    absorbs = 0;
+    for (int i = 0; i < 12000; i++) begin
+      @(posedge clk_core);
+      absorbs += int'(u_dut.absorb_valid === 1'b1);
+    end
     read_issue_rate = 0;
     write_issue_rate = 0;
     lines_done = demand_reads_done + demand_writes_done;
     window = last_completion - first_completion;
-    $display("FIGURE throughput_gbps %0.2f (%0d lines in %0d cycles, %0d reads)",
-             real'(lines_done - 1) * 64.0 * 0.85 / real'(window), lines_done, window, demand_reads_done);
+    $display("%s stream: %0d lines absorbed in 12000 cycles, %0d slots unused", stream, absorbs,
+             12000 / CYCLES_PER_LINE - absorbs);
+    if (absorbs < 12000 / CYCLES_PER_LINE - 1) begin
+      fail($sformatf("%0d slots unused in a saturated %s stream", 12000 / CYCLES_PER_LINE - absorbs, stream));
+    end
+    $display("%s throughput_gbps %0.2f (%0d lines in %0d cycles, %0d reads)", stream == "mixed" && !ready_held ? "FIGURE"
+             : {stream, " stream"}, real'(lines_done - 1) * 64.0 * 0.85 / real'(window), lines_done, window,
+             demand_reads_done);
     if (real'(lines_done - 1) / real'(window) < 0.998 / real'(CYCLES_PER_LINE)) begin
       fail($sformatf("throughput %0d lines in %0d cycles", lines_done, window));
     end
@@ -958,6 +995,23 @@ module datapath_tb #(
     if (irq_fault !== 1'b0 || u_dut.u_fault.fault_kind != 3'd0) begin
       fail("fault clear left the log or the interrupt");
     end
+
+    // a discarded write right behind one that waits for the controller
+    add_line(line_address(7, 4));
+    add_line(line_address(7, 5));
+    write_ready_rate = 5;
+    lines[line_of[line_address(7, 5)]].epoch = 24'd3;
+    for (int k = 0; k < 2; k++) begin
+      target_line = line_of[line_address(7, 4 + k)];
+      while (!(lines[target_line].phase == LINE_WRITING)) begin
+        @(posedge clk_core);
+      end
+    end
+    target_line = -1;
+    drain(3000);
+    write_ready_rate = 100;
+    expected_faults = 1;
+    check_faults("discard behind a waiting write");
   endtask
 
   // A core reset in mid-refresh and mid-traffic drops everything inside and
@@ -1302,7 +1356,7 @@ module datapath_tb #(
         end
         if (u_dut.key !== key_before && load_edge < 0) begin
           load_edge = cycle - 1;
-          if (u_dut.refresh_running !== 1'b0 || u_dut.u_write_path.occupancy != 4'd0) begin
+          if (u_dut.refresh_running !== 1'b0 || u_dut.u_write_path.occupancy != 3'd0) begin
             fail($sformatf("wrap offset %0d: key loaded with a write or a refresh inside", offset));
           end
         end
@@ -1366,7 +1420,10 @@ module datapath_tb #(
     case (test_name)
       "latency": test_latency();
       "traffic": test_traffic();
-      "throughput": test_throughput();
+      "throughput": test_throughput("mixed", 1'b0);
+      "throughput_read": test_throughput("read", 1'b1);
+      "throughput_write": test_throughput("write", 1'b1);
+      "throughput_mixed": test_throughput("mixed", 1'b1);
       "sweep": test_sweep();
       "wrap": test_wrap();
       "faults": test_faults();
