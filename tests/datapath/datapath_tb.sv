@@ -162,6 +162,14 @@ module datapath_tb #(
   longint       refresh_returns = 0;
   longint       refresh_requests = 0;
   longint       writebacks_seen = 0;
+  longint       refresh_ops = 0;
+  longint       refresh_cancels = 0;
+
+  // refresh ops granted, and those that lost the staging port to a return
+  always @(posedge clk_core) begin
+    refresh_ops += longint'(u_dut.op_grant === 1'b1);
+    refresh_cancels += longint'(u_dut.op_cancel === 1'b1);
+  end
 
   function automatic logic [575:0] memory_line(input logic [29:0] addr);
     if (memory.exists(addr)) begin
@@ -837,8 +845,11 @@ module datapath_tb #(
     write_issue_rate = 2 * load;
     sweep(2);
     sweep_start = cycle;
+    refresh_ops = 0;
+    refresh_cancels = 0;
     wait_refresh_end(1500000);
-    $display("sweep of %0d lines took %0d cycles at demand load %0d", REGION_LINES, cycle - sweep_start, load);
+    $display("sweep of %0d lines took %0d cycles at demand load %0d, %0d of %0d refresh ops cancelled",
+             REGION_LINES, cycle - sweep_start, load, refresh_cancels, refresh_ops);
     read_issue_rate = 0;
     write_issue_rate = 0;
     drain(5000);
