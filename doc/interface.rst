@@ -318,8 +318,11 @@ return is not used. A refresh return for a slot that is not in flight is
 dropped. The order in which staged lines are checked is free, so when several
 lines fail, the first fault logged may be any of them.
 
-The refresh takes at most one MAC slot in four while demand waits and every
-slot when none does. A line written more than 256 times during one refresh of
+The refresh takes at most one MAC slot in four while demand waits. When no
+demand waits it takes every slot that the staging SRAMs' single port leaves
+free: a check or re-tag whose staging read meets a refresh return's write in
+the same cycle gives up its slot, which can be granted again two cycles
+later. A line written more than 256 times during one refresh of
 its region holds the write port until that refresh ends.
 
 Collisions
