@@ -17,5 +17,9 @@ set_false_path -from [get_clocks clk_core] -to [get_ports -filter "direction == 
 # switches during operation. The flow leaves it free only so that the clock
 # gates pass edges, so its paths get two cycles and stay constrained.
 set_multicycle_path -setup 2 -from [get_ports test_mode]
-# The hold check stays at the launch edge.
-set_multicycle_path -hold 1 -from [get_ports test_mode]
+# The crossing bound to the ring takes precedence over the multicycle, so
+# test_mode gets the same two cycles there.
+set_max_delay -ignore_clock_latency -from [get_ports test_mode] -to $ring_clock [expr {2 * $core_period}]
+# A static input needs no hold check. Held, it padded the clock mux select
+# with a chain of buffers against the falling clock edge.
+set_false_path -hold -from [get_ports test_mode]

@@ -15,9 +15,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(m
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: 3:2 core at 53% of the first scan netlist, fixed at RTL freeze
-export DIE_AREA = 0 0 260.010 174.960
-export CORE_AREA = 2.160 2.160 257.850 172.800
+# floorplan: 3:2 core at 53% of the scan netlist (60,547 cells, 18,830 flops)
+export DIE_AREA = 0 0 245.160 165.240
+export CORE_AREA = 2.160 2.160 243.000 163.080
 export POST_FLOORPLAN_TCL = $(MIE_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(MIE_ROOT)/flow/pins.tcl
 export IO_PLACER_H = M4 M6
@@ -39,8 +39,24 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MIE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MIE_ROOT)/flow/placed_views.tcl
+
+# wire values: the platform's, clocks on M5, resistance on the mesh layers
+export LAYER_PARASITICS_FILE = $(MIE_ROOT)/flow/wire_rc.tcl
+
+# clock tree: SLVT buffers, skew bounded, repair after the tree
+export MIE_FLOW_SDC = $(MIE_ROOT)/constraints/mie_flow.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(MIE_ROOT)/flow/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MIE_ROOT)/flow/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(MIE_ROOT)/flow/route_layers.tcl

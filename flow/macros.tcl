@@ -35,12 +35,22 @@ set channel [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 set row_gap [expr {($core_uy - $core_ly - 3 * $table_height) / 2.0}]
 set column_rows {{0 1 2} {0 1 2} {0 2}}
 
+# The pins lie on M4 at the track pitch from the macro's origin, so a row
+# starts a whole number of rows and of M4 tracks above the core's edge.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [lindex [$m4_grid getGridPatternY 0] 2]
+set row_height_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+proc gcd {a b} {
+  expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}
+}
+set row_step [expr {$row_height_dbu / [gcd $row_height_dbu $m4_pitch] * $m4_pitch / double($dbu)}]
+
 set next 0
 set column 0
 foreach rows $column_rows {
   set x [snap [expr {$core_lx + $column * ($table_width + $channel)}] 0.054]
   foreach row $rows {
-    set y [snap [expr {$core_ly + $row * ($table_height + $row_gap)}] 0.270]
+    set y [expr {$core_ly + floor($row * ($table_height + $row_gap) / $row_step) * $row_step}]
     place_macro -macro_name [lindex $table $next] -location [list $x $y] -orientation MY -exact
     incr next
   }

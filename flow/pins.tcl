@@ -18,13 +18,35 @@ proc ports {patterns} {
   return $names
 }
 
-# south: read returns west, refresh requests centre, writes east
-set_io_pin_constraint -pin_names [ports mc_rd_*] -region [span bottom 0.08 0.47 $die_width]
-set_io_pin_constraint -pin_names [ports mc_rf_*] -region [span bottom 0.47 0.55 $die_width]
-set_io_pin_constraint -pin_names [ports mc_wr_*] -region [span bottom 0.55 0.97 $die_width]
+# Spans of the macros on the south and north edges, as flow/macros.tcl
+# places them: the table strip in the west, the staging pair centred under
+# the logic east of it. A pin in front of a macro would have to run along
+# the die edge beneath it.
+set db [ord::get_db]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set table_width [expr {[[$db findMaster fakeram_256x64] getWidth] / double($dbu)}]
+set staging_width [expr {[[$db findMaster fakeram7_64x256] getWidth] / double($dbu)}]
+set strip_ux [expr {$core_lx + 3 * $table_width + 4 * $::env(MACRO_ROWS_HALO_X)}]
+set staging_centre [expr {($strip_ux + $core_ux) / 2.0}]
+set staging_lx [expr {$staging_centre - 1.08 - $staging_width}]
+set staging_ux [expr {$staging_centre + 1.08 + $staging_width}]
+set clearance 2.0
 
-# north: verified reads west half, writes and write completions east half
-set_io_pin_constraint -pin_names [ports ee_rd_*] -region [span top 0.04 0.50 $die_width]
+proc between {edge from to} {
+  format "%s:%.2f-%.2f" $edge $from $to
+}
+
+# south: read returns and refresh requests west of the staging pair, writes east of it
+set south_lx [expr {$strip_ux + $clearance}]
+set south_split [expr {$staging_lx - $clearance - 0.1 * ($staging_lx - $south_lx)}]
+set_io_pin_constraint -pin_names [ports mc_rd_*] -region [between bottom $south_lx $south_split]
+set_io_pin_constraint -pin_names [ports mc_rf_*] -region [between bottom $south_split [expr {$staging_lx - $clearance}]]
+set_io_pin_constraint -pin_names [ports mc_wr_*] -region [between bottom [expr {$staging_ux + $clearance}] $core_ux]
+
+# north: verified reads east of the table strip up to the middle, writes east half
+set_io_pin_constraint -pin_names [ports ee_rd_*] -region [between top [expr {$strip_ux + $clearance}] [expr {0.5 * $die_width}]]
 set_io_pin_constraint -pin_names [ports {ee_wr_*}] -region [span top 0.50 0.95 $die_width]
 
 # clock at the NE corner, core reset beside it on the east edge
