@@ -101,7 +101,7 @@ module mie_mac #(
   // The slot arbiter may absorb only into a free phase, because the absorb
   // multiplexer would otherwise drop the line that stage 2 sends back.
   absorb_into_free_phase: assert property (
-    @(posedge clk) disable iff (rst) absorb_valid |-> !recirculate
+    @(posedge clk) disable iff (rst !== 1'b0) absorb_valid |-> !recirculate
   ) else $error("mie_mac: absorb while stage 2 holds a line that needs another pass");
 
 endmodule

@@ -340,7 +340,7 @@ module mie_read_path (
 
   assign busy = input_valid || occupancy != 3'd0 || ee_rd_valid;
 
-  result_for_queued_read: assert property (@(posedge clk) disable iff (rst)
+  result_for_queued_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !result_now || (entry_issued[result_index] && !entry_resolved[result_index]))
     else $error("mie_read_path: tag for a read that is not in flight");
 

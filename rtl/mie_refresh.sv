@@ -541,10 +541,10 @@ module mie_refresh (
 
   assign busy = running || start_sent;
 
-  check_in_order: assert property (@(posedge clk) disable iff (rst)
+  check_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !check_result || tag_meta[5:0] == check_result_slot[check_read])
     else $error("mie_refresh: check result out of sweep order");
-  check_fifo_room: assert property (@(posedge clk) disable iff (rst)
+  check_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !check_push || check_fill < 3'(FIFO_DEPTH) || check_result)
     else $error("mie_refresh: check queue overflow");
 

@@ -119,7 +119,7 @@ module mie_table (
       .rdata     (bank_rdata[b])
     );
 
-    lookup_misses_buffer: assert property (@(posedge clk) disable iff (rst) !(read_now && write_now))
+    lookup_misses_buffer: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_now && write_now))
       else $error("mie_table: lookup in bank %0d on the edge of its buffered write", b);
   end
 

@@ -500,10 +500,10 @@ module mie_write_path (
 
   assign busy = input_valid || occupancy != 3'd0 || mc_wr_valid || writeback_loading || accepted;
 
-  decision_at_issue: assert property (@(posedge clk) disable iff (rst)
+  decision_at_issue: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !modify_valid || modify_index == issue_index)
     else $error("mie_write_path: decided write is not at the issue point");
-  tag_for_tagging_write: assert property (@(posedge clk) disable iff (rst)
+  tag_for_tagging_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !tag_now || entry_state[tag_index] == TAGGING)
     else $error("mie_write_path: tag for a write that is not in flight");
 
