@@ -1,0 +1,43 @@
+# top-level targets; tool-specific recipes live in tools/tools.mk
+
+THREADS ?= 8
+SIGNOFF ?= signoff
+CONFIG = signoff/mie.toml
+
+include tools/tools.mk
+
+.PHONY: all ci ci-steps model unit bench function early signoff clean
+
+all: place
+
+# what CI runs on every landing, in this order
+CI_STEPS = unit function ci-place early floorplan-check equivalence
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+model:
+	python3 model/keccak.py
+	python3 model/mie_model.py
+	$(MAKE) -C model/murphi
+
+unit:
+	$(MAKE) -C tests/mac
+	$(MAKE) -C tests/ring
+	$(MAKE) -C tests/datapath all
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/mie
+
+clean:
+	rm -rf build/syn build/flow build/signoff
