@@ -51,34 +51,15 @@ foreach inst [$block getInsts] {
 utl::info FLW 932 "$swapped clock gates in SLVT"
 
 # SRAM clock pins leave the net for the tree and join the register tree of
-# their region once it is built, so the builder does not give the macros a
-# tree of their own that is clocked apart from the flops.
+# their group gate once it is built, so the builder does not give the macros
+# a tree of their own that is clocked apart from the flops.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [$inst getName]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    lappend ::sram_clock_pins [list [$inst getName] [$gate getName]]
     $pin disconnect
   }
 }
 utl::info FLW 933 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
-
-# The shift phase counter drives the group gates' enables, so it is clocked
-# from the trunk beside them, not balanced with the registers behind them.
-set ::phase_clock_pins {}
-set trunk [[$block findBTerm clk_core] getNet]
-foreach iterm [$trunk getITerms] {
-  set inst [$iterm getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend ::phase_clock_pins [$inst getName]
-    $iterm disconnect
-  }
-}
-utl::info FLW 934 "[llength $::phase_clock_pins] phase counter flops held off the tree"
-
-# the ring clock mux stays as the RTL built it
-foreach inst [$block getInsts] {
-  if {[string match u_ring_clock.* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}

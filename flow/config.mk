@@ -60,3 +60,6 @@ export HOLD_SLACK_MARGIN = 5
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(MIE_ROOT)/flow/route_layers.tcl
+
+# reports: the flow's metrics are left out, sign-off measures
+export SKIP_REPORT_METRICS = 1

@@ -10,11 +10,14 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # Bumps sit on a 50 um checkerboard that starts 25 um inside the die's lower
 # left corner. Each M9 column and M8 row of bumps gets a VDD and a VSS strap,
 # 4 um either side of the bump centre, so both lie under every 20 um pad.
+# Three more pairs lie between bump columns and rows, a pair every 12.5 um,
+# so that no M7 strap carries current far to the mesh and each pad covers
+# two straps of its own net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set bump_pitch 50.0
+set mesh_pitch 25.0
 set bump_start 25.0
 set mesh_width 1.6
 set pair_half 4.0
@@ -29,10 +32,14 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset $mesh_y_offset -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset $mesh_x_offset -starts_with POWER -extend_to_boundary
+# A pair takes 16 um at the least, so the pairs a half pitch between come
+# as a second set of straps.
+foreach shift {0 0.5} {
+  add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {fmod($mesh_y_offset + $shift * $mesh_pitch, $mesh_pitch)}] -starts_with POWER -extend_to_boundary
+  add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {fmod($mesh_x_offset + $shift * $mesh_pitch, $mesh_pitch)}] -starts_with POWER -extend_to_boundary
+}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}

@@ -285,6 +285,10 @@ proc drive_scan_output {block index net} {
       odb::dbInst_destroy [$tie getInst]
     }
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net ne "NULL" && [$tie_net getName] eq [$bterm getName]} {
+    # The tie net that synthesis shared with other pins keeps the port's
+    # name, which a DEF reader would take for the port's net.
+    $tie_net rename "scan_out_tie_$index"
   }
 }
 
