@@ -71,15 +71,23 @@ floorplan: $(RESULTS)/1_2_yosys.v
 place: $(RESULTS)/1_2_yosys.v
 	$(ORFS) place
 
-# Restart from a stage: make flow-from STAGE=3_3_place_gp removes that stage's
-# database and every later one, then builds the placement again.
+# clock tree, routing and the final layout with its GDS
+.PHONY: cts grt route finish
+cts grt route finish: $(RESULTS)/1_2_yosys.v
+	$(ORFS) $@
+
+# Restart from a stage: make flow-from STAGE=4_1_cts removes that stage's
+# database and every later one, then builds the layout again up to UNTIL.
 FLOW_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-  2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+  2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
+  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
+UNTIL ?= finish
 .PHONY: flow-from
 flow-from:
 	@test -n "$(filter $(STAGE),$(FLOW_STAGES))" || (echo "STAGE must be one of $(FLOW_STAGES)"; exit 1)
-	cd $(RESULTS) && rm -f $(foreach s,$(wordlist $(words $(shell echo $(FLOW_STAGES) | tr ' ' '\n' | sed -n '1,/^$(STAGE)$$/p')),99,$(FLOW_STAGES)),$(s).odb $(s).sdc $(s).def $(s).v)
-	$(MAKE) -f $(MIE_ROOT)/tools/tools.mk place
+	cd $(RESULTS) && rm -f $(foreach s,$(wordlist $(words $(shell echo $(FLOW_STAGES) | tr ' ' '\n' | sed -n '1,/^$(STAGE)$$/p')),99,$(FLOW_STAGES)),$(s).odb $(s).sdc $(s).def $(s).v $(s).gds $(s).spef)
+	rm -f $(if $(filter 6_% 5_%,$(STAGE)),,$(RESULTS)/6_1_merged.gds) $(LOGS)/6_report.log
+	$(MAKE) -f $(MIE_ROOT)/tools/tools.mk $(UNTIL)
 
 PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_ODB = $(RESULTS)/3_place.odb
@@ -131,3 +139,45 @@ equivalence: place
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,]|]|; s|@WALL@|$(EQ_WALL)|; s|@THREADS@|$(THREADS)|" \
 	  $(MIE_ROOT)/tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict" run.log; exit $$status
+
+# clock latency by group and corner, Vt shares and hold buffers of the
+# final layout, on its extracted parasitics
+FINAL_ODB = $(RESULTS)/6_final.odb
+.PHONY: clock-figures
+clock-figures: finish
+	$(ORFS) run RUN_SCRIPT=$(MIE_ROOT)/flow/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures \
+	  FIGURES_ODB=6_final.odb FIGURES_SDC=6_final.sdc FIGURES_SPEF=$(RESULTS)/6_final.spef \
+	  SCAN_GROUPS=$(RESULTS)/scan_groups.txt > /dev/null
+	grep -E "^latency|^  group|^cells|^hold|^(tns|wns|worst)" $(LOGS)/clock_figures.log
+
+# layout picture of the routed design
+.PHONY: routed-picture
+routed-picture: finish
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$(REPORTS)/routed_full.png \
+	  PICTURE_RESOLUTION=0.07 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1
+	mkdir -p $(MIE_ROOT)/doc/images
+	magick $(REPORTS)/routed_full.png -resize 800x $(MIE_ROOT)/doc/images/routed.png
+
+# Hand-off views: GDS, LEF abstract, netlist, SDC and the Liberty of the
+# top at the slow and the fast corner, each in a session with that corner
+# alone. The timing views come from the constraints without their driving
+# cells, which the model would otherwise count into every arc.
+VIEWS_DIR ?= $(MIE_ROOT)/build/views
+.PHONY: views
+views: finish
+	mkdir -p $(VIEWS_DIR)
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/mie.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/mie.v
+	cp $(RESULTS)/6_final.def $(VIEWS_DIR)/mie.def
+	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/mie.sdc
+	cp $(RESULTS)/scan_chains.txt $(RESULTS)/scan_groups.txt $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# sign-off of the routed layout in every mode, after the whole flow; the
+# top Makefile's recipe runs it, with four cores to stay within memory
+signoff: finish
+signoff: CONFIG += -j 4
