@@ -322,7 +322,8 @@ The refresh takes at most one MAC slot in four while demand waits. When no
 demand waits it takes every slot that the staging SRAMs' single port leaves
 free: a check or re-tag whose staging read meets a refresh return's write in
 the same cycle gives up its slot, which can be granted again two cycles
-later. A line written more than 256 times during one refresh of
+later. A sweep with no demand then takes at most 9 cycles a line, against 8 at
+every slot. A line written more than 256 times during one refresh of
 its region holds the write port until that refresh ends.
 
 Collisions
