@@ -121,11 +121,16 @@ module mie_slot #(
 
   // slot arbiter
   // A grant at edge g absorbs at g + 3. The phase of that edge is free when
-  // nothing was granted at g - 2, g - 4 and so on within one MAC latency.
+  // nothing was granted at g - 2, g - 4 and so on within one MAC latency. A
+  // refresh op that loses the staging port is dropped from the history in its
+  // lookup cycle, so that its phase can be granted again two cycles later.
   logic [HISTORY-1:0] grant_history;
   logic               slot_free;
   logic               write_recent;
   logic               refresh_recent;
+  logic               cancel_recent;
+  logic               retry_lookup;
+  logic               retry_lost;
   logic [1:0]         share_count;
   logic               read_turn;
 
@@ -152,9 +157,14 @@ module mie_slot #(
   // A write's outcome is known only after its modify stage, so the next write
   // waits until then, and a sweep start waits for every write that could wrap.
   assign write_ok = write_request && !write_recent;
-  assign op_ok = op_request && !refresh_recent;
   assign start_ok = start_request && !refresh_recent && !write_request && !write_waiting && !write_recent;
   assign end_ok = end_request && !refresh_recent;
+
+  // Returns written every other cycle would cancel every retry in the same
+  // phase, so an op whose retry is cancelled too waits one turn and moves to
+  // the other phase.
+  assign op_ok = op_request && !refresh_recent && !retry_lost;
+
   assign demand = read_request || write_ok;
   assign refresh_class = op_ok || start_ok;
   assign refresh_turn = refresh_class && (share_count == 2'd3 || !demand);
@@ -173,12 +183,18 @@ module mie_slot #(
       grant_history <= '0;
       write_recent <= 1'b0;
       refresh_recent <= 1'b0;
+      cancel_recent <= 1'b0;
+      retry_lookup <= 1'b0;
+      retry_lost <= 1'b0;
       share_count <= '0;
       read_turn <= 1'b0;
     end else begin
-      grant_history <= {grant_history[HISTORY-2:0], grant_any};
+      grant_history <= {grant_history[HISTORY-2:1], grant_history[0] && !op_cancel, grant_any};
       write_recent <= write_grant;
       refresh_recent <= grant_refresh || end_grant;
+      cancel_recent <= op_cancel;
+      retry_lookup <= op_grant && cancel_recent;
+      retry_lost <= op_cancel && retry_lookup;
       if (grant_refresh) begin
         share_count <= '0;
       end else if (grant_demand && share_count != 2'd3) begin

@@ -164,11 +164,20 @@ module datapath_tb #(
   longint       writebacks_seen = 0;
   longint       refresh_ops = 0;
   longint       refresh_cancels = 0;
+  int           cancel_run = 0;
+  int           cancel_run_max = 0;
 
-  // refresh ops granted, and those that lost the staging port to a return
+  // refresh ops granted, those that lost the staging port to a return, and
+  // the longest run of cancels between two refresh absorbs
   always @(posedge clk_core) begin
     refresh_ops += longint'(u_dut.op_grant === 1'b1);
     refresh_cancels += longint'(u_dut.op_cancel === 1'b1);
+    if (u_dut.op_cancel === 1'b1) begin
+      cancel_run++;
+      cancel_run_max = cancel_run > cancel_run_max ? cancel_run : cancel_run_max;
+    end else if (u_dut.absorb_valid === 1'b1 && u_dut.absorb_meta[7]) begin
+      cancel_run = 0;
+    end
   end
 
   function automatic logic [575:0] memory_line(input logic [29:0] addr);
@@ -804,15 +813,18 @@ module datapath_tb #(
     check_faults("throughput");
   endtask
 
-  task automatic test_sweep();
+  task automatic test_sweep(input int load, input bit immediate);
     logic [29:0]  forged;
     logic [29:0]  replayed;
     logic [575:0] old_copy;
-    int           load;
     longint       sweep_start;
-    read_latency_max = 40;
-    write_ready_rate = 70;
-    request_ready_rate = 60;
+    longint       sweep_cycles;
+    longint       sweep_bound;
+    // A controller that returns each refresh read at once starts the sweep
+    // with a return every other cycle.
+    read_latency_max = immediate ? 0 : 40;
+    write_ready_rate = immediate ? 100 : 70;
+    request_ready_rate = immediate ? 100 : 60;
     initialize_region(2);
     drain(2000);
 
@@ -838,18 +850,31 @@ module datapath_tb #(
     end
     lines[line_of[line_address(2, 0)]].forbidden = 1'b1;
     lines[line_of[line_address(2, 16383)]].forbidden = 1'b1;
-    if (!$value$plusargs("load=%d", load)) begin
-      load = 3;
-    end
+    void'($value$plusargs("load=%d", load));
     read_issue_rate = load;
     write_issue_rate = 2 * load;
     sweep(2);
     sweep_start = cycle;
     refresh_ops = 0;
     refresh_cancels = 0;
+    cancel_run_max = 0;
     wait_refresh_end(1500000);
-    $display("sweep of %0d lines took %0d cycles at demand load %0d, %0d of %0d refresh ops cancelled",
-             REGION_LINES, cycle - sweep_start, load, refresh_cancels, refresh_ops);
+    sweep_cycles = cycle - sweep_start;
+    $display("sweep of %0d lines took %0d cycles at demand load %0d, %0d of %0d refresh ops cancelled, at most %0d in a row",
+             REGION_LINES, sweep_cycles, load, refresh_cancels, refresh_ops, cancel_run_max);
+
+    // With no demand every op takes one slot of 4 cycles. A cancelled op costs
+    // its phase the 2 cycles until it is granted again, and since ops are
+    // granted at least 2 cycles apart it can delay the other phase as much.
+    // The 600 cycles cover the first returns and the last write-backs.
+    sweep_bound = 4 * (refresh_ops - refresh_cancels) + 2 * refresh_cancels + 600;
+    if (load == 0 && sweep_cycles > sweep_bound) begin
+      fail($sformatf("sweep with no demand took %0d cycles, more than %0d for its ops and cancels", sweep_cycles,
+                     sweep_bound));
+    end
+    if (cancel_run_max > 8) begin
+      fail($sformatf("%0d refresh ops cancelled in a row", cancel_run_max));
+    end
     read_issue_rate = 0;
     write_issue_rate = 0;
     drain(5000);
@@ -1435,7 +1460,9 @@ module datapath_tb #(
       "throughput_read": test_throughput("read", 1'b1);
       "throughput_write": test_throughput("write", 1'b1);
       "throughput_mixed": test_throughput("mixed", 1'b1);
-      "sweep": test_sweep();
+      "sweep": test_sweep(3, 1'b0);
+      "sweep_idle": test_sweep(0, 1'b0);
+      "sweep_burst": test_sweep(0, 1'b1);
       "wrap": test_wrap();
       "faults": test_faults();
       "reset": test_reset();
