@@ -208,6 +208,7 @@ module mie #(
   logic [10:0]  write_region;
   logic [13:0]  write_line;
   logic         write_waiting;
+  logic         write_following;
   logic         write_grant;
   logic         write_modify;
   logic [511:0] write_data;
@@ -386,6 +387,7 @@ module mie #(
     .write_line         (write_line),
     .write_grant        (write_grant),
     .write_waiting      (write_waiting),
+    .write_following    (write_following),
     .modify_valid       (write_modify),
     .modify_index       (modify_index),
     .modify_data        (write_data),
@@ -540,6 +542,7 @@ module mie #(
     .write_region         (write_region),
     .write_line           (write_line),
     .write_waiting        (write_waiting),
+    .write_following      (write_following),
     .write_grant          (write_grant),
     .write_modify         (write_modify),
     .write_data           (write_data),

@@ -28,6 +28,7 @@ module mie_slot #(
   input  logic [10:0]   write_region,
   input  logic [13:0]   write_line,
   input  logic          write_waiting,
+  input  logic          write_following,
   output logic          write_grant,
   output logic          write_modify,
   input  logic [511:0]  write_data,
@@ -139,6 +140,7 @@ module mie_slot #(
   logic               start_ok;
   logic               end_ok;
   logic               demand;
+  logic               demand_waits;
   logic               refresh_class;
   logic               refresh_turn;
   logic               grant_demand;
@@ -167,7 +169,12 @@ module mie_slot #(
 
   assign demand = read_request || write_ok;
   assign refresh_class = op_ok || start_ok;
-  assign refresh_turn = refresh_class && (share_count == 2'd3 || !demand);
+
+  // A write queued behind one in the lookup or modify stage still waits for a
+  // slot, so the refresh keeps to its share and the slot stays free for up to
+  // two cycles until the write can be granted.
+  assign demand_waits = demand || write_following;
+  assign refresh_turn = refresh_class && (share_count == 2'd3 || !demand_waits);
 
   assign end_grant = slot_free && end_ok;
   assign grant_refresh = slot_free && !end_ok && refresh_turn;

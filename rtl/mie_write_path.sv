@@ -40,6 +40,7 @@ module mie_write_path (
   output logic [13:0]  write_line,
   input  logic         write_grant,
   output logic         write_waiting,
+  output logic         write_following,
   input  logic         modify_valid,
   input  logic [1:0]   modify_index,
   output logic [511:0] modify_data,
@@ -336,7 +337,9 @@ module mie_write_path (
   end
 
   // issue to the slot arbiter in arrival order
-  logic issue_skip;
+  logic       issue_skip;
+  logic [2:0] follow;
+  logic [1:0] follow_index;
 
   assign write_request = issue_open && entry_inside[issue_index]
                       && (entry_state[issue_index] == QUEUED || (entry_state[issue_index] == WAITING && retry_ok));
@@ -344,6 +347,12 @@ module mie_write_path (
   assign write_region = entry_addr[issue_index][24:14];
   assign write_line = entry_addr[issue_index][13:0];
   assign issue_skip = issue_open && !entry_inside[issue_index];
+
+  // a write queued behind one that has not yet left its modify stage
+  assign follow = issue + 3'd1;
+  assign follow_index = follow[1:0];
+  assign write_following = issue_open && entry_state[issue_index] == GRANTED && follow != tail
+                        && entry_inside[follow_index] && entry_state[follow_index] == QUEUED;
 
   // write-out arbiter
   // The output register loads only while empty, so mc_wr_ready reaches no

@@ -13,7 +13,7 @@ MODELS := $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_64x256.sv
 BENCH := datapath_control.sv ring_stand_in.sv keys_stand_in.sv datapath_tb.sv
 KEYS_BENCH := datapath_control.sv ring_stand_in.sv $(ROOT)/rtl/mie_keys.sv datapath_tb.sv
 SOURCES := verilator.vlt $(RTL) $(MODELS) $(KIT_CELLS)
-TESTS := latency traffic throughput throughput_read throughput_write throughput_mixed backpressure sweep sweep_idle sweep_burst wrap faults reset
+TESTS := latency traffic throughput throughput_read throughput_write throughput_mixed backpressure sweep sweep_idle sweep_burst sweep_demand wrap faults reset
 # the wrap bit of the queue pointers shows only at some seeds
 FULL_QUEUE_SEEDS := 1 3 4 6
 TWO_ROUND_TESTS := latency traffic throughput

@@ -167,6 +167,46 @@ module datapath_tb #(
   int           cancel_run = 0;
   int           cancel_run_max = 0;
 
+  // The refresh may take a slot only after three demand grants while a line
+  // waits for one. A write queued behind one that waits for its line waits for
+  // that write and not for a slot. Write queue states are 1 queued, 2 granted
+  // and 3 waiting.
+  int     demand_since_refresh = 3;
+  longint share_violations = 0;
+
+  function automatic bit demand_waits();
+    logic [2:0] index;
+    if (u_dut.read_request === 1'b1 || u_dut.write_request === 1'b1) begin
+      return 1'b1;
+    end
+    index = u_dut.u_write_path.issue;
+    if (index == u_dut.u_write_path.tail || u_dut.u_write_path.entry_state[index[1:0]] != 3'd2) begin
+      return 1'b0;
+    end
+    index++;
+    while (index != u_dut.u_write_path.tail) begin
+      if (u_dut.u_write_path.entry_state[index[1:0]] == 3'd1) begin
+        return 1'b1;
+      end
+      index++;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (u_dut.rst_core !== 1'b0) begin
+      demand_since_refresh = 3;
+    end else if (u_dut.op_grant === 1'b1 || u_dut.start_grant === 1'b1) begin
+      if (demand_since_refresh < 3 && demand_waits()) begin
+        share_violations++;
+        fail($sformatf("refresh granted a slot after %0d demand grants while demand waited", demand_since_refresh));
+      end
+      demand_since_refresh = 0;
+    end else if (u_dut.read_grant === 1'b1 || u_dut.write_grant === 1'b1) begin
+      demand_since_refresh++;
+    end
+  end
+
   // refresh ops granted, those that lost the staging port to a return, and
   // the longest run of cancels between two refresh absorbs
   always @(posedge clk_core) begin
@@ -227,6 +267,8 @@ module datapath_tb #(
   logic [29:0] write_order [$];
   logic [7:0]  next_read_tag = '0;
   int          read_issue_rate = 0;
+  int          read_limit = 0;
+  int          reads_outstanding = 0;
   int          write_issue_rate = 0;
   bit          write_active = 1'b0;
   int          write_pick = -1;
@@ -263,6 +305,7 @@ module datapath_tb #(
     request.line = memory_line(lines[index].addr);
     request.due = cycle + longint'($urandom_range(read_latency_max));
     next_read_tag++;
+    reads_outstanding++;
     pending.push_back(request);
     lines[index].phase = LINE_READING;
   endfunction
@@ -423,6 +466,7 @@ module datapath_tb #(
             lines[index].phase = LINE_HOLDING;
           end
           demand_reads_done++;
+          reads_outstanding--;
           if (first_completion < 0) begin
             first_completion = cycle;
           end
@@ -483,7 +527,8 @@ module datapath_tb #(
       end
 
       // new reads
-      if (chance(read_issue_rate) && lines.size() != 0 && target_line < 0) begin
+      if (chance(read_issue_rate) && lines.size() != 0 && target_line < 0
+          && (read_limit == 0 || reads_outstanding < read_limit)) begin
         int index;
         index = pick_line(1'b0);
         if (index >= 0) begin
@@ -900,6 +945,77 @@ module datapath_tb #(
     end
   endtask
 
+  // Demand saturates the engine while a sweep runs, mostly with writes. It
+  // must get three slots in four, less one cycle of the window for each
+  // cancelled op, whose phase is granted again two cycles later.
+  task automatic test_sweep_demand();
+    localparam int WINDOW = 20000;
+    localparam int LINES = 8192;
+    localparam int READABLE = 256;
+    longint demand_absorbs;
+    longint refresh_absorbs;
+    longint unused;
+    longint lines_done;
+    real    per_line;
+    read_latency_max = 40;
+    read_limit = 6;
+    initialize_region(5);
+    drain(2000);
+    foreach (lines[i]) begin
+      lines[i].forbidden = 1'b1;
+    end
+    for (int i = 0; i < LINES; i++) begin
+      add_line(line_address(16 + i % 8, i));
+    end
+
+    // lines that can be read from the start, so reads and writes share the
+    // slots that the refresh leaves while it waits for its first returns
+    for (int i = 0; i < READABLE; i++) begin
+      target_line = line_of[line_address(16 + i % 8, i)];
+      while (!(lines[target_line].phase == LINE_WRITING)) begin
+        @(posedge clk_core);
+      end
+    end
+    target_line = -1;
+    drain(2000);
+    sweep(5);
+    read_issue_rate = 100;
+    write_issue_rate = 100;
+    wait_cycles(2000);
+    demand_absorbs = 0;
+    refresh_absorbs = 0;
+    refresh_ops = 0;
+    refresh_cancels = 0;
+    demand_reads_done = 0;
+    demand_writes_done = 0;
+    for (int i = 0; i < WINDOW; i++) begin
+      @(posedge clk_core);
+      if (u_dut.absorb_valid === 1'b1) begin
+        if (u_dut.absorb_meta[7]) begin
+          refresh_absorbs++;
+        end else begin
+          demand_absorbs++;
+        end
+      end
+    end
+    lines_done = demand_reads_done + demand_writes_done;
+    read_issue_rate = 0;
+    write_issue_rate = 0;
+    unused = WINDOW / CYCLES_PER_LINE - demand_absorbs - refresh_absorbs;
+    per_line = real'(WINDOW) / real'(lines_done);
+    $display("beside a sweep: %0d demand and %0d refresh absorbs in %0d cycles, %0d slots unused, %0d of %0d ops cancelled",
+             demand_absorbs, refresh_absorbs, WINDOW, unused, refresh_cancels, refresh_ops);
+    $display("%0d demand lines done, %0.3f cycles a line", lines_done, per_line);
+    if (u_dut.refresh_running !== 1'b1) begin
+      fail("the sweep ended inside the window");
+    end
+    if (real'(4 * demand_absorbs) < 0.75 * real'(WINDOW - refresh_cancels) - 8.0) begin
+      fail($sformatf("demand took %0d slots, below three in four of those the cancels leave", demand_absorbs));
+    end
+    wait_refresh_end(400000);
+    drain(5000);
+  endtask
+
   task automatic test_wrap();
     int wrap_index;
     int old_wrap_index;
@@ -1085,6 +1201,7 @@ module datapath_tb #(
     // the neighbours forget their transfers too
     pending.delete();
     returned.delete();
+    reads_outstanding = 0;
     write_order.delete();
     lines.delete();
     line_of.delete();
@@ -1463,6 +1580,7 @@ module datapath_tb #(
       "sweep": test_sweep(3, 1'b0);
       "sweep_idle": test_sweep(0, 1'b0);
       "sweep_burst": test_sweep(0, 1'b1);
+      "sweep_demand": test_sweep_demand();
       "wrap": test_wrap();
       "faults": test_faults();
       "reset": test_reset();
