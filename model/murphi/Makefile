@@ -1,0 +1,82 @@
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS ?= -O2 -mcx16
+THREADS ?= 4
+TIME_LIMIT ?= 300
+BUILD ?= ../../build/model
+
+RUMUR_FLAGS = --threads $(THREADS) --pack-state off --colour off
+
+PASSING := messages messages_attack pipeline pipeline_early
+FAILING := messages_deadlock pipeline_no_forwarding
+
+.PHONY: all $(PASSING) $(FAILING)
+
+all: $(PASSING) $(FAILING)
+
+$(BUILD):
+	mkdir -p $@
+
+# model variants, each checked for the constant it changes
+$(BUILD)/messages.m: mie_messages.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/messages_attack.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
+	    -e 's/^  EE_FAULTS: false;/  EE_FAULTS: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' $< > $@.tmp
+	grep -q '^  ATTACKS: true;' $@.tmp
+	grep -q '^  EE_FAULTS: true;' $@.tmp
+	grep -q '^  EE_LINES: 1;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_deadlock.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  READS_WAIT_FOR_WRITES: false;/  READS_WAIT_FOR_WRITES: true;/' $< > $@.tmp
+	grep -q '^  READS_WAIT_FOR_WRITES: true;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/pipeline.m: mie_pipeline.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/pipeline_early.m: mie_pipeline.m | $(BUILD)
+	sed -e 's/^  EARLY_UPDATE: false;/  EARLY_UPDATE: true;/' $< > $@.tmp
+	grep -q '^  EARLY_UPDATE: true;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/pipeline_no_forwarding.m: mie_pipeline.m | $(BUILD)
+	sed -e 's/^  FORWARDING: true;/  FORWARDING: false;/' $< > $@.tmp
+	grep -q '^  FORWARDING: false;' $@.tmp
+	mv $@.tmp $@
+
+# the failing runs use one thread so that the trace is a shortest one, and
+# the run without forwarding reports several traces, since the lost write
+# is not the first error found
+$(BUILD)/messages_deadlock.checker: THREADS = 1
+$(BUILD)/pipeline_no_forwarding.checker: THREADS = 1
+$(BUILD)/pipeline_no_forwarding.checker: RUMUR_FLAGS += --max-errors 4
+
+$(BUILD)/%.checker: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$*.c $<
+	$(CC) $(CFLAGS) -o $@ $(BUILD)/$*.c -lpthread
+
+# a run passes only with exit status 0 and the checker's own verdict
+$(PASSING): %: $(BUILD)/%.checker
+	@status=0; timeout $(TIME_LIMIT) $< > $(BUILD)/$@.log 2>&1 || status=$$?; \
+	summary=$$(grep -E '^[[:space:]]+[0-9]+ states, ' $(BUILD)/$@.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	if [ $$status -eq 0 ] && grep -q 'No error found' $(BUILD)/$@.log; then \
+	  echo "$@: pass, $$summary"; \
+	else \
+	  echo "$@: FAIL (exit $$status), see $(BUILD)/$@.log"; exit 1; \
+	fi
+
+EXPECTED_messages_deadlock := deadlock
+EXPECTED_pipeline_no_forwarding := invariant "no digest increment lost" failed
+
+# a failing run must stop with exit status 1 on the error it is there to show
+$(FAILING): %: $(BUILD)/%.checker
+	@status=0; timeout $(TIME_LIMIT) $< > $(BUILD)/$@.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF '$(EXPECTED_$@)' $(BUILD)/$@.log; then \
+	  echo '$@: fails as expected ($(EXPECTED_$@)), trace in $(BUILD)/$@.log'; \
+	else \
+	  echo "$@: FAIL, exit $$status without the expected error, see $(BUILD)/$@.log"; exit 1; \
+	fi
