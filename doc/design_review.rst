@@ -159,3 +159,11 @@ bench run (``+test=NAME``), protocol model or flow script.
      - Not fixed yet. A side buffer for waiting writes would let other writes
        pass. The stall is stated in the interface specification.
      - open; bench ``refresh`` shows the stall
+   * - 19
+     - A line replaced by an older authentic copy after the sweep has read
+       it and before its write-back is accepted passes a demand read under
+       the old epoch, and the write-back then hides the rollback.
+     - high
+     - Not fixed yet. The gap is stated in the interface specification. A
+       compare of window returns with the staged copy would close it.
+     - open; message model (the sequence is in the protocol model document)

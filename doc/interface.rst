@@ -326,6 +326,13 @@ later. A sweep with no demand then takes at most 9 cycles a line, against 8 at
 every slot. A line written more than 256 times during one refresh of
 its region holds the write port until that refresh ends.
 
+A rollback made inside the window is not detected. If a line is replaced by
+an older authentic copy after the sweep has read it and before its
+write-back is accepted, a demand read in that gap passes under E and returns
+the older data, and the write-back then restores the current copy, so the
+digest stays consistent. The protocol model shows this sequence. A check of
+window returns against the staged copy would close it and is not built.
+
 Collisions
 ----------
 
