@@ -1,0 +1,222 @@
+Layout runs
+===========
+
+Each row is one run of the flow from placement on, named by its build
+folder and log. Slacks are the flow's own (placement or global-route
+estimates up to ``grt``, extracted parasitics at ``finish``), at the slow
+corner for setup and the fast corner for hold, in the functional
+constraints of the flow. Overflow counts tracks over the capacity that
+global routing keeps for detailed routing. Area is standard-cell area
+without fill and taps. The sign-off rows give sign-off's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+   * - ``flow_be/cts1``
+     - clock tree
+     - −151
+     - −30,967
+     - +9.6
+     -
+     -
+     - 16,392
+   * - ``flow_be/cts2``
+     - clock tree
+     - 0
+     - 0
+     - +6.5
+     -
+     -
+     - 13,126
+   * - ``flow_be/grt1``
+     - global route, stopped
+     -
+     -
+     -
+     - DRT-0073, 695 pins
+     -
+     -
+   * - ``flow_be/grt2``
+     - global route
+     - 0
+     - 0
+     - +6.7
+     - 548
+     -
+     - 13,364
+   * - ``flow_be/grt3``
+     - global route
+     - 0
+     - 0
+     -
+     - 555
+     -
+     -
+   * - ``flow_be/grt4``
+     - global route
+     - 0
+     - 0
+     -
+     - 403
+     -
+     -
+   * - ``flow_be/grt5``
+     - global route
+     - 0
+     - 0
+     - +6.5
+     - 97
+     -
+     - 13,470
+   * - ``flow_be/finish1``
+     - GDS
+     - 0
+     - 0
+     - +4.8
+     - 97
+     - 0
+     - 13,470
+   * - ``flow_be/signoff1``
+     - sign-off of ``finish1``
+     - −126 (hold, shift)
+     -
+     - −126
+     -
+     - see record
+     -
+   * - ``flow_be2/finish_f``
+     - GDS
+     - 0
+     - 0
+     - −0.2
+     - 100
+     - 0
+     - 13,470
+
+The sign-off rows count sign-off's own slacks over every mode and corner.
+
+First clock tree (``flow_be/cts1``)
+-----------------------------------
+
+The tree of LVT buffers reached 425 to 450 ps of insertion at the slow
+corner, in 10 to 13 levels, against the 350 ps target. Repair after the
+tree left setup at −151 ps and put 9,743 hold buffers on 5,711 endpoints.
+The worst paths all started at ``test_mode``::
+
+  test_mode to u_ring.g_key[6].u_gate.u_icg/ENA, slack -151.166
+  u_ring_clock.u_clock_select/B2: hold24358 ... hold26555 (28 buffers)
+
+The flow leaves ``test_mode`` free, and the crossing bound from
+``clk_core`` to ``clk_ring`` outranked its two-cycle multicycle on paths
+into the ring. Its hold check against the falling edge at the ring clock
+mux's select had padded the select with a chain of 28 buffers, which then
+broke setup. The flow constraints now give ``test_mode`` a two-period bound
+to the ring and no hold check, since it is static in every mode. The tree
+was rebuilt from SLVT buffers, with the clock gates swapped to SLVT and the
+group gates to twice the drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cts1``
+     - ``cts2``
+   * - insertion at the slow corner (tree builder)
+     - 425 to 450 ps
+     - 336 to 358 ps
+   * - setup WNS after repair
+     - −151 ps
+     - 0
+   * - hold buffers
+     - 9,743
+     - 4,830
+
+SRAM pins off the routing tracks (``flow_be/grt1``)
+---------------------------------------------------
+
+Global routing stopped before it began::
+
+  [ERROR DRT-0073] No access point for u_table.g_bank\[1\].u_sram.u_array/rd_out[0]
+  (fakeram_256x64). 695 pins have none
+
+The table SRAMs' pins lie on M4 at the 48 nm track pitch from the macro's
+origin, and the rows above the first had been placed on 0.27 um row steps
+only, so their pins fell between tracks. Macro rows now start on multiples
+of 2.16 um above the core's edge, the least common step of rows and M4
+tracks.
+
+Congestion at global route (``flow_be/grt2`` to ``grt5``)
+---------------------------------------------------------
+
+The first global route left 548 tracks over capacity on 535 gcell edges.
+Two places held nearly all of it: the south edge in front of the staging
+SRAMs, where ``mc_rf`` and ``mc_wr`` pins stood under the macros and their
+wires ran along the die edge (107% at (125.4, 0.0)), and the MAC core east
+of the centre, where 2,000 state flops and the round logic sat at 62%
+density with horizontal overflow. The south and north pins now keep clear
+of the macros on those edges, the layers above M3 keep 15% of their tracks
+back instead of 25%, and placement density 0.56 spreads the MAC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (tracks / edges)
+   * - ``grt2``
+     - none
+     - 548 / 535
+   * - ``grt3``
+     - pins clear of the south and north macros
+     - 555 / 546
+   * - ``grt4``
+     - layer adjustments 0.3, 0.25, 0.15
+     - 403 / 377
+   * - ``grt5``
+     - placement density 0.56
+     - 97 / 92
+
+The remaining edges all had free tracks, and detailed routing ended with
+no violations in 10 s.
+
+First whole sign-off (``flow_be/signoff1``)
+-------------------------------------------
+
+The routed layout of ``finish1`` passed placement, grid, routing, LVS, DRC
+and setup and hold in ``func`` and ``capture``, and failed these::
+
+  FAIL  structure  fail drivers: scan_out[0]
+  FAIL  crossings  fail unlisted/func: 340 crossings with no [[crossing]] entry
+  FAIL  electrical fail port_buffers: rst_core_n
+  FAIL  slack      fail hold/shift/SS: -0.1256 ns, rst_ring_n to u_ring_reset.reset_stage[0]/D
+                   fail hold/shift/FF: -0.079851 ns, ee_wr_data[64] to u_write_path.input_data[64]/D
+  FAIL  ir         fail drop/VDD: 4.9706 %, fail drop/VSS: 7.345 % (at most 3)
+  FAIL  equiv      fail registers: 256 (u_refresh.u_staging_low.bypass_data)
+                   fail macros: 7 SRAM clock pins
+
+The causes and fixes:
+
+- The tie net that synthesis shared between ``scan_out[0]`` and the clock
+  gates' test enables kept the port's name after stitching, so the DEF
+  reader joined the port to it. That also opened the staging SRAM's bypass
+  gate in the proof. The stitch now renames the tie net.
+- The phase counter had been moved to the trunk beside the group gates, and
+  in ``shift`` it is the only register of ``clk_core``, so the port budgets
+  counted from 128 ps where the input registers sit at 250 ps. It is
+  balanced with the registers again.
+- The SRAM clocks had been hung on the nearest ungated net of any group,
+  and the proof compares each macro's clock with its RTL group gate. They
+  now stay on their RTL gate's subtree.
+- ``rst_core_n`` drove the reset logic with no buffer. Every switching
+  input now gets one in the flow.
+- The supply mesh had one M8/M9 pair per bump row and column. A pair now
+  lies every 12.5 um.
+- The crossings were listed as synchronizers and qualified data.
