@@ -477,7 +477,9 @@ Sweep request and fault clear
 moment, and sets ``STATUS.sweep_pending`` until the core starts it or drops it
 at the last epoch. The core starts a sweep only while the key is valid, so a
 sweep requested before a commit runs after it. A second ``CMD.sweep`` while one
-is pending is ignored. ``CMD.fault clear`` clears ``FAULT_COUNT``, the
+is pending is ignored. The core starts a requested sweep only in a cycle when no demand
+write asks for a slot, so a steady stream of writes can hold a sweep request
+back for as long as it lasts. ``CMD.fault clear`` clears ``FAULT_COUNT``, the
 first fault's kind and address, and ``STATUS.epoch_exhausted``.
 
 Faults and interrupt
