@@ -1,0 +1,74 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(CHECKS_ROOT)/tools/checks.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_VARIANT ?= base
+CHECK_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/mie/$(CHECK_VARIANT)
+CHECK_LOGS ?= $(CHECKS_ROOT)/build/flow/logs/asap7/mie/$(CHECK_VARIANT)
+
+# The final layout by default; CHECK_STAGE=3_place takes the placed design.
+CHECK_STAGE ?= 6_final
+CHECK_DEF ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(CHECK_RESULTS)/$(CHECK_STAGE).v
+CHECK_SPEF ?= $(wildcard $(CHECK_RESULTS)/$(CHECK_STAGE).spef)
+CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_place.def
+CHECK_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/syn/mie.v
+CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+CHECK_GROUPS ?= $(CHECK_RESULTS)/scan_groups.txt
+
+CHECK_DIR ?= $(CHECKS_ROOT)/build/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 3600
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef
+SRAM_MODELS = $(CHECKS_ROOT)/sim/fakeram_256x64.sv $(CHECKS_ROOT)/sim/fakeram7_64x256.sv
+KIT_MODELS = $(CHECK_PLATFORM)/verilog/stdcell
+# $(call check_openroad,SETTINGS,SCRIPT) runs an OpenROAD script from the root
+check_openroad = cd $(CHECKS_ROOT) && env PLATFORM_DIR=$(CHECK_PLATFORM) $(1) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit $(2)
+
+CHECK_TARGETS = check-scan check-xstate
+.PHONY: checks $(CHECK_TARGETS)
+
+checks: $(CHECK_TARGETS)
+
+# scan shift through every chain of the netlist, staggered group clocks;
+# SCAN_BREAK=CHAIN:FLOP makes that flop skip its predecessor in a copy
+SCAN_DIR = $(CHECK_DIR)/scan
+SCAN_BREAK ?=
+check-scan:
+	rm -rf $(SCAN_DIR)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --groups $(CHECK_GROUPS) --lef $(CHECK_LEFS) --kit $(KIT_MODELS) --out $(SCAN_DIR) \
+	  $(if $(SCAN_BREAK),--break-at $(SCAN_BREAK))
+	$(call four_state_sim,scan_shift_tb,$(SCAN_DIR)/cells.v $(SRAM_MODELS) $$(cat $(SCAN_DIR)/netlist.path) \
+	  $(CHECKS_ROOT)/scripts/scan_shift_tb.sv $(SCAN_DIR)/binds.sv,+groups=$(SCAN_DIR)/chain_groups.hex \
+	  +shifts=$$(cat $(SCAN_DIR)/shifts),$(SCAN_DIR)/sim.log) || (tail -20 $(SCAN_DIR)/sim.log; exit 1)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py judge --prepared $(SCAN_DIR) --log $(SCAN_DIR)/sim.log
+
+# control outputs known after reset, from an all-unknown start, on the RTL,
+# the synthesized netlist and the layout's; XSTATE_PATCH applies a patch to
+# a copy of the RTL
+XSTATE_DIR = $(CHECK_DIR)/xstate
+XSTATE_PATCH ?=
+XSTATE_NETLIST ?= $(CHECK_SYNTH_NETLIST)
+xstate_run = $(call four_state_sim,reset_xstate_tb,$(XSTATE_DIR)/cells.v $(1) $(SRAM_MODELS) \
+  $(CHECKS_ROOT)/scripts/reset_xstate_tb.sv,,$(XSTATE_DIR)/$(2).log); status=$$?; \
+  grep -E "xstate:|XSTATE|ERROR|rror" $(XSTATE_DIR)/$(2).log; test $$status -eq 0 && grep -q "^XSTATE PASS" $(XSTATE_DIR)/$(2).log
+check-xstate:
+	rm -rf $(XSTATE_DIR)
+	mkdir -p $(XSTATE_DIR)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py models --kit $(KIT_MODELS) --out $(XSTATE_DIR)/cells.v
+	cp -r $(CHECKS_ROOT)/rtl $(XSTATE_DIR)/rtl
+	$(if $(XSTATE_PATCH),patch -d $(XSTATE_DIR)/rtl -p1 < $(abspath $(XSTATE_PATCH)))
+	@echo "xstate: RTL$(if $(XSTATE_PATCH), with $(XSTATE_PATCH))"
+	$(call xstate_run,$(XSTATE_DIR)/rtl/*.sv,rtl)
+	@echo "xstate: synthesized netlist $(XSTATE_NETLIST)"
+	test -r $(XSTATE_NETLIST)
+	$(call xstate_run,$(XSTATE_NETLIST),netlist)
+	@echo "xstate: layout netlist $(CHECK_NETLIST)"
+	test -r $(CHECK_NETLIST)
+	$(call xstate_run,$(CHECK_NETLIST),layout)
