@@ -30,7 +30,7 @@ KIT_MODELS = $(CHECK_PLATFORM)/verilog/stdcell
 # $(call check_openroad,SETTINGS,SCRIPT) runs an OpenROAD script from the root
 check_openroad = cd $(CHECKS_ROOT) && env PLATFORM_DIR=$(CHECK_PLATFORM) $(1) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit $(2)
 
-CHECK_TARGETS = check-scan check-xstate
+CHECK_TARGETS = check-scan check-xstate check-clock
 .PHONY: checks $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -72,3 +72,16 @@ check-xstate:
 	@echo "xstate: layout netlist $(CHECK_NETLIST)"
 	test -r $(CHECK_NETLIST)
 	$(call xstate_run,$(CHECK_NETLIST),layout)
+
+# skew and insertion of clk_core at every corner, and each shift group
+# against its slot
+CLOCK_DIR = $(CHECK_DIR)/clock
+CLOCK_RUNS = func-slow func-typical func-fast shift-slow shift-typical shift-fast
+check-clock:
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	printf '%s\n' $(CLOCK_RUNS) | xargs -P $(CHECK_THREADS) -I RUN sh -c '$(call check_openroad, \
+	  CLOCK_MODE=$${0%-*} CLOCK_CORNER=$${0#*-} CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SPEF), \
+	  scripts/clock_tree.tcl) > $(CLOCK_DIR)/$$0.log 2>&1' RUN; status=$$?; \
+	for run in $(CLOCK_RUNS); do grep -h -E "^(clock|FAULT)" $(CLOCK_DIR)/$$run.log || echo "FAULT: $$run gave no result"; done; \
+	test $$status -eq 0
