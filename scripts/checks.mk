@@ -30,7 +30,7 @@ KIT_MODELS = $(CHECK_PLATFORM)/verilog/stdcell
 # $(call check_openroad,SETTINGS,SCRIPT) runs an OpenROAD script from the root
 check_openroad = cd $(CHECKS_ROOT) && env PLATFORM_DIR=$(CHECK_PLATFORM) $(1) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit $(2)
 
-CHECK_TARGETS = check-scan check-xstate check-clock
+CHECK_TARGETS = check-scan check-xstate check-clock check-cell-mix check-utilization
 .PHONY: checks $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -85,3 +85,21 @@ check-clock:
 	  scripts/clock_tree.tcl) > $(CLOCK_DIR)/$$0.log 2>&1' RUN; status=$$?; \
 	for run in $(CLOCK_RUNS); do grep -h -E "^(clock|FAULT)" $(CLOCK_DIR)/$$run.log || echo "FAULT: $$run gave no result"; done; \
 	test $$status -eq 0
+
+# SLVT share of the cells and hold buffer area
+MIX_DIR = $(CHECK_DIR)/mix
+check-cell-mix:
+	mkdir -p $(MIX_DIR)
+	$(call check_openroad,MIX_DEF=$(CHECK_DEF) MIX_LOGS=$(CHECK_LOGS),scripts/cell_mix.tcl) > $(MIX_DIR)/mix.log 2>&1; \
+	  status=$$?; grep -E "^(mix|FAULT|cell mix)|rror" $(MIX_DIR)/mix.log; test $$status -eq 0
+
+# utilization as the plan counts it, at the placed design and the final one
+UTIL_DIR = $(CHECK_DIR)/utilization
+check-utilization:
+	mkdir -p $(UTIL_DIR)
+	$(call check_openroad,UTIL_STAGE=placed UTIL_DEF=$(CHECK_PLACED_DEF) UTIL_NETLIST=$(CHECK_SYNTH_NETLIST), \
+	  scripts/utilization.tcl) > $(UTIL_DIR)/placed.log 2>&1; status=$$?; \
+	  grep -E "^(util|FAULT)|rror" $(UTIL_DIR)/placed.log; test $$status -eq 0
+	$(call check_openroad,UTIL_STAGE=final UTIL_DEF=$(CHECK_DEF) UTIL_NETLIST=,scripts/utilization.tcl) \
+	  > $(UTIL_DIR)/final.log 2>&1; status=$$?; \
+	  grep -E "^(util|FAULT)|rror" $(UTIL_DIR)/final.log; test $$status -eq 0
