@@ -30,8 +30,8 @@ KIT_MODELS = $(CHECK_PLATFORM)/verilog/stdcell
 # $(call check_openroad,SETTINGS,SCRIPT) runs an OpenROAD script from the root
 check_openroad = cd $(CHECKS_ROOT) && env PLATFORM_DIR=$(CHECK_PLATFORM) $(1) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit $(2)
 
-CHECK_TARGETS = check-scan check-xstate check-clock check-cell-mix check-utilization
-.PHONY: checks $(CHECK_TARGETS)
+CHECK_TARGETS = check-scan check-xstate check-clock check-cell-mix check-utilization check-ir
+.PHONY: checks $(CHECK_TARGETS) ir-maps
 
 checks: $(CHECK_TARGETS)
 
@@ -80,9 +80,9 @@ CLOCK_RUNS = func-slow func-typical func-fast shift-slow shift-typical shift-fas
 check-clock:
 	rm -rf $(CLOCK_DIR)
 	mkdir -p $(CLOCK_DIR)
-	printf '%s\n' $(CLOCK_RUNS) | xargs -P $(CHECK_THREADS) -I RUN sh -c '$(call check_openroad, \
+	printf '%s\n' $(CLOCK_RUNS) | xargs -n 1 -P $(CHECK_THREADS) sh -c '$(call check_openroad, \
 	  CLOCK_MODE=$${0%-*} CLOCK_CORNER=$${0#*-} CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SPEF), \
-	  scripts/clock_tree.tcl) > $(CLOCK_DIR)/$$0.log 2>&1' RUN; status=$$?; \
+	  scripts/clock_tree.tcl) > $(CLOCK_DIR)/$$0.log 2>&1'; status=$$?; \
 	for run in $(CLOCK_RUNS); do grep -h -E "^(clock|FAULT)" $(CLOCK_DIR)/$$run.log || echo "FAULT: $$run gave no result"; done; \
 	test $$status -eq 0
 
@@ -103,3 +103,26 @@ check-utilization:
 	$(call check_openroad,UTIL_STAGE=final UTIL_DEF=$(CHECK_DEF) UTIL_NETLIST=,scripts/utilization.tcl) \
 	  > $(UTIL_DIR)/final.log 2>&1; status=$$?; \
 	  grep -E "^(util|FAULT)|rror" $(UTIL_DIR)/final.log; test $$status -eq 0
+
+# static drop per rail at 1.25 times full load and in shift, from the bumps;
+# IR_LOAD_SCALE=4 has every cell draw four times its power, which must fail
+IR_DIR = $(CHECK_DIR)/ir
+IR_CASES = full shift
+IR_LOAD_SCALE ?= 1
+check-ir:
+	rm -rf $(IR_DIR)
+	mkdir -p $(IR_DIR)
+	printf '%s\n' $(IR_CASES) | xargs -n 1 -P 2 sh -c '$(call check_openroad, \
+	  IR_CASE=$$0 IR_OUT=$(IR_DIR)/$$0 IR_DEF=$(CHECK_DEF) IR_LOAD_SCALE=$(IR_LOAD_SCALE),scripts/ir_drop.tcl) > $(IR_DIR)/$$0.log 2>&1'; \
+	  status=$$?; \
+	for case in $(IR_CASES); do grep -h -E "^(ir|FAULT)" $(IR_DIR)/$$case.log || echo "FAULT: $$case gave no result"; done; \
+	test $$status -eq 0
+
+# IR maps of both cases from the last check-ir
+ir-maps:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py --title "1.25 x full load" \
+	  --vdd $(IR_DIR)/full/VDD.csv --vss $(IR_DIR)/full/VSS.csv --def $(CHECK_DEF) \
+	  --out $(CHECKS_ROOT)/doc/images/ir_full_load.png
+	$(PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py --title "shift, 50% toggle" \
+	  --vdd $(IR_DIR)/shift/VDD.csv --vss $(IR_DIR)/shift/VSS.csv --def $(CHECK_DEF) \
+	  --out $(CHECKS_ROOT)/doc/images/ir_shift.png
