@@ -26,25 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mie_tb",
-    "files": ["tb/mie_tb_pkg.sv", "tb/mie_tb.sv"],
+    "files": [
+      "tb/mie_tb_pkg.sv",
+      "tb/mie_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=refresh",
+      "+test=collisions",
+      "+test=attack",
+      "+test=backpressure +seed=1",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=backpressure +seed=2",
+      "+test=wrap_pair"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mie_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mie_func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Hardware Implementations of the Round-Two SHA-3 Candidates: Comparison on a Common Ground"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mie_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hardware Implementations of the Round-Two SHA-3 Candidates: Comparison on a Common Ground"
+    ]
+  }
 }
