@@ -3,9 +3,10 @@ include $(CHECKS_ROOT)/tools/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-CHECK_VARIANT ?= base
-CHECK_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/mie/$(CHECK_VARIANT)
-CHECK_LOGS ?= $(CHECKS_ROOT)/build/flow/logs/asap7/mie/$(CHECK_VARIANT)
+CHECK_FLOW_DIR ?= $(or $(FLOW_DIR),$(CHECKS_ROOT)/build/flow)
+CHECK_VARIANT ?= $(or $(FLOW_VARIANT),base)
+CHECK_RESULTS ?= $(CHECK_FLOW_DIR)/results/asap7/mie/$(CHECK_VARIANT)
+CHECK_LOGS ?= $(CHECK_FLOW_DIR)/logs/asap7/mie/$(CHECK_VARIANT)
 
 # The final layout by default; CHECK_STAGE=3_place takes the placed design.
 CHECK_STAGE ?= 6_final
@@ -13,7 +14,7 @@ CHECK_DEF ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(CHECK_RESULTS)/$(CHECK_STAGE).v
 CHECK_SPEF ?= $(wildcard $(CHECK_RESULTS)/$(CHECK_STAGE).spef)
 CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_place.def
-CHECK_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/syn/mie.v
+CHECK_SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
 CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
 CHECK_GROUPS ?= $(CHECK_RESULTS)/scan_groups.txt
 
@@ -113,7 +114,8 @@ check-ir:
 	rm -rf $(IR_DIR)
 	mkdir -p $(IR_DIR)
 	printf '%s\n' $(IR_CASES) | xargs -n 1 -P 2 sh -c '$(call check_openroad, \
-	  IR_CASE=$$0 IR_OUT=$(IR_DIR)/$$0 IR_DEF=$(CHECK_DEF) IR_LOAD_SCALE=$(IR_LOAD_SCALE),scripts/ir_drop.tcl) > $(IR_DIR)/$$0.log 2>&1'; \
+	  IR_CASE=$$0 IR_OUT=$(IR_DIR)/$$0 IR_DEF=$(CHECK_DEF) IR_SPEF=$(CHECK_SPEF) IR_LOAD_SCALE=$(IR_LOAD_SCALE), \
+	  scripts/ir_drop.tcl) > $(IR_DIR)/$$0.log 2>&1'; \
 	  status=$$?; \
 	for case in $(IR_CASES); do grep -h -E "^(ir|FAULT)" $(IR_DIR)/$$case.log || echo "FAULT: $$case gave no result"; done; \
 	test $$status -eq 0

@@ -27,14 +27,7 @@ if {$mode eq "shift"} {
 # on-chip variation come off.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  need_file $::env(CLOCK_SPEF)
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "read from [file tail $::env(CLOCK_SPEF)]"
-} else {
-  set parasitics [layout_parasitics]
-}
-puts "clock: $mode at $corner, parasitics $parasitics"
+puts "clock: $mode at $corner, parasitics [layout_parasitics [env_or CLOCK_SPEF {}]]"
 sta::find_timing 1
 
 # register clock pins of a clock, without the clock gates and without the
@@ -94,6 +87,7 @@ switch $mode {
     }
     set earliest 1e9
     set latest -1e9
+    set flop_times {}
     foreach pin $pins {
       set time [arrival $pin]
       if {$time < $earliest} {
@@ -104,11 +98,19 @@ switch $mode {
         set latest $time
         set last [get_full_name $pin]
       }
+      if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend flop_times $time
+      }
     }
     set skew [expr {$latest - $earliest}]
     puts [format "clock: %s %s insertion %.1f to %.1f ps over %d register clock pins, skew %.1f ps" \
       $mode $corner $earliest $latest [llength $pins] $skew]
     puts "clock: earliest $first, latest $last"
+    if {[llength $flop_times]} {
+      set flop_low [tcl::mathfunc::min {*}$flop_times]
+      set flop_high [tcl::mathfunc::max {*}$flop_times]
+      puts [format "clock: flops alone %.1f to %.1f ps, skew %.1f ps" $flop_low $flop_high [expr {$flop_high - $flop_low}]]
+    }
     report_clock_skew -digits 1
     if {$latest > $insertion_limit} {
       check_fault [format "insertion %.1f ps at %s is over %.0f ps" $latest $corner $insertion_limit]

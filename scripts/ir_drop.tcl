@@ -22,7 +22,7 @@ switch $case {
     exit 1
   }
 }
-puts "ir: parasitics [layout_parasitics]"
+puts "ir: parasitics [layout_parasitics [env_or IR_SPEF {}]]"
 
 # Generated clocks get their periods once the timing is found.
 sta::find_timing 1
@@ -122,7 +122,7 @@ puts [format "ir: %s cell power %.1f mW, %d nets held to half a toggle a cycle" 
 # For 1.25 times full load every cell draws 1.25 times its own power.
 # IR_LOAD_SCALE multiplies that again, to see the check fail on a load its
 # grid cannot carry.
-set load_scale [expr {[info exists ::env(IR_LOAD_SCALE)] && $::env(IR_LOAD_SCALE) ne "" ? $::env(IR_LOAD_SCALE) : 1.0}]
+set load_scale [env_or IR_LOAD_SCALE 1.0]
 if {$load_scale != 1.0} {
   puts "ir: cell power scaled by $load_scale as a test of the check"
 }

@@ -46,10 +46,15 @@ proc read_layout {def} {
   read_def $def
 }
 
-# Extracted wires where the layout is routed, placement estimates otherwise.
-# Returns which of the two it used.
-proc layout_parasitics {} {
+# The layout's own SPEF where there is one, else wires extracted from a
+# routed layout, else placement estimates. Returns which it used.
+proc layout_parasitics {spef} {
   source $::platform/setRC.tcl
+  if {$spef ne ""} {
+    need_file $spef
+    read_spef $spef
+    return "read from [file tail $spef]"
+  }
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -58,9 +63,17 @@ proc layout_parasitics {} {
     }
   }
   if {$routed} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     return extracted
   }
   estimate_parasitics -placement
   return estimated
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
 }
