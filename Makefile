@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/mie.toml
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all ci ci-steps model unit bench function early signoff clean
 
