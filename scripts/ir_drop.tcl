@@ -151,9 +151,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "ir: %d SRAMs add %.1f mW" $macro_count [expr {1e3 * $macro_power}]]
 
 # Bumps: a 50 um checkerboard from 25 um inside the lower-left corner, VDD
-# first, each a 20 um pad over the M9 straps of its own net. A bump of the
-# chip's array just past the die's edge feeds the straps under the part of
-# its pad that lies over the die.
+# first, each a 20 um pad over the M9 straps of its own net. Only bumps
+# centred over the die count, although a pad next to the edge may reach over
+# it, since what the chip joins there is not this block's to claim.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -163,12 +163,10 @@ set pitch 50.0
 set start 25.0
 set pad 20.0
 set bumps {}
-for {set column 0} {$start + $column * $pitch - $pad / 2 < $die_width} {incr column} {
-  for {set row 0} {$start + $row * $pitch - $pad / 2 < $die_height} {incr row} {
-    set x [expr {$start + $column * $pitch}]
-    set y [expr {$start + $row * $pitch}]
-    lappend bumps [list [expr {($column + $row) % 2 ? "VSS" : "VDD"}] $x $y \
-      [expr {$x < $die_width && $y < $die_height}]]
+for {set column 0} {$start + $column * $pitch < $die_width} {incr column} {
+  for {set row 0} {$start + $row * $pitch < $die_height} {incr row} {
+    lappend bumps [list [expr {($column + $row) % 2 ? "VSS" : "VDD"}] [expr {$start + $column * $pitch}] \
+      [expr {$start + $row * $pitch}]]
   }
 }
 
@@ -190,24 +188,20 @@ proc straps_under {net x y} {
 foreach net {VDD VSS} {
   set level [expr {$net eq "VDD" ? $supply : 0.0}]
   set sources [open $out/$net.vsrc w]
-  set inside 0
-  set edge 0
+  set count 0
   foreach bump $bumps {
-    lassign $bump bump_net x y over_die
+    lassign $bump bump_net x y
     if {$bump_net ne $net} continue
     if {![straps_under $net $x $y]} {
-      if {$over_die} {
-        check_fault "the $net bump at $x $y um has no $net strap on M9 under its pad"
-      }
-      continue
+      check_fault "the $net bump at $x $y um has no $net strap on M9 under its pad"
     }
     puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $pad $level]
-    incr [expr {$over_die ? "inside" : "edge"}]
+    incr count
   }
   close $sources
-  puts "ir: $net fed by $inside bumps over the die and $edge at its edge"
-  if {!$inside} {
-    check_fault "no $net bump feeds the grid"
+  puts "ir: $net fed by $count bumps"
+  if {!$count} {
+    check_fault "no $net bump lies over the die"
     exit 1
   }
   set_pdnsim_net_voltage -net $net -voltage $level
