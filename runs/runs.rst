@@ -86,20 +86,44 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      - 13,470
    * - ``flow_be/signoff1``
      - sign-off of ``finish1``
-     - −126 (hold, shift)
+     - +89
      -
-     - −126
+     - −126 (shift)
      -
-     - see record
+     - 0
+     - 13,470
+   * - ``flow_be2/grt``
+     - global route, outline 240.84 x 160.92 um
+     - 0
+     - 0
+     - +6.8
+     - 98
+     -
      -
    * - ``flow_be2/finish_f``
-     - GDS
+     - GDS, denser mesh, macro clocks on their RTL gate
      - 0
      - 0
      - −0.2
      - 100
      - 0
      - 13,470
+   * - ``flow_be2/signoff2``
+     - sign-off of ``finish_f``
+     - −16.6 (shift)
+     -
+     - −11.3
+     -
+     - 0
+     - 13,470
+   * - ``flow_be3/finish``
+     - GDS, hold margin 15 ps
+     - 0
+     - 0
+     - +10.8
+     - 
+     - 0
+     - 13,930
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -220,3 +244,44 @@ The causes and fixes:
 - The supply mesh had one M8/M9 pair per bump row and column. A pair now
   lies every 12.5 um.
 - The crossings were listed as synchronizers and qualified data.
+
+Outline for the current netlist (``flow_be2``)
+----------------------------------------------
+
+The read and write queues were cut to four entries after the outline had
+been fixed, and the netlist fell from 70,376 cells and 24,125 registers to
+60,547 and 18,830. The placed design then stood at 48.8% utilization, below
+the floorplan check's 52%. The outline was sized again from this netlist,
+to 240.84 x 160.92 um at 53%, and the scripts placed pins, macros and the
+grid on it unchanged. Global routing ended with 98 tracks over capacity,
+as on the larger die, and detailed routing with no violations.
+
+Second whole sign-off (``flow_be2/signoff2``)
+---------------------------------------------
+
+Structure, crossings, electrical, equivalence with the synthesized netlist
+and IR drop now pass::
+
+  PASS  ir   (VDD 1.75 %, VSS 2.69 %, at most 3)
+  FAIL  slack  fail hold/func/FF: -0.009905 ns, mc_rd_data[121] to u_read_path.input_data[121]/D; 2 endpoints
+               fail setup/shift/SS: -0.016584 ns, ring_in_frame to u_ring.g_key[7].u_gate.u_icg/ENA; 17 endpoints
+               fail hold/shift/FF: -0.011238 ns, mc_rd_data[121] to u_read_path.input_data[121]/D; 3 endpoints
+               fail hold/capture/FF: -0.011311 ns, same path; 3 endpoints
+
+The flow read the input paths of ``mc_rd_data`` 10 ps better for hold than
+sign-off. A hold margin of 15 ps in place of 5 (``flow_be3``) met them in
+the flow, but took 13,652 hold buffers, 7.92% of the cell area against the
+limit of 8%, for three endpoints. It was not kept. The ring inputs are
+false paths to ``clk_core`` in the flow's constraints, so the shift mode's
+ring paths through the test clock mux were never repaired there.
+
+The verdict was ``SIGNOFF FAIL``, with 24 checks passed and coverage,
+mutants, rtl and slack failed. The clock figures at sign-off were 335 ps of
+mean insertion at the slow corner, 43.6 ps of skew and 39 ps of clock slew;
+the four shift groups' mean arrivals lay within 3 ps of each other. Static
+drop was 1.75% on VDD and 2.69% on VSS, against 4.97% and 7.35% with the
+sparse mesh. The rtl check failed because the RTL of ``u_slot``,
+``u_write_path`` and ``u_refresh`` changed after this layout was
+synthesized, while equivalence with its own netlist passed. Coverage and
+mutants belong to the benches. The full summary is in
+``runs/signoff/signoff2.txt``.
