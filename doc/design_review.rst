@@ -35,7 +35,7 @@ bench run (``+test=NAME``), protocol model or flow script.
      - A waiting write takes no slot, table change or tag. A wrapping write
        of an old line waits until the line is new and then needs no second
        refresh.
-     - message model (deadlock check); bench ``refresh`` (two lines of one
+     - message model (deadlock check); bench ``wrap_pair`` (two lines of one
        region at 255)
    * - 3
      - Two writes of one region in slots one cycle apart read the same
@@ -158,7 +158,8 @@ bench run (``+test=NAME``), protocol model or flow script.
      - medium
      - Not fixed yet. A side buffer for waiting writes would let other writes
        pass. The stall is stated in the interface specification.
-     - open; bench ``refresh`` shows the stall
+     - open; bench ``wrap_pair`` measures the stall (2,766 cycles for two
+       lines 300 apart in sweep order)
    * - 19
      - A line replaced by an older authentic copy after the sweep has read
        it and before its write-back is accepted passes a demand read under
