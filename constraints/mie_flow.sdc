@@ -7,11 +7,24 @@ source constraints/mie_common.sdc
 source constraints/mie_func_ports.sdc
 
 # The flow leaves test_mode free, so the ring registers also take clk_core
-# through the test clock mux. Ring ports meet clk_core only in the test
-# modes, which time them against clk_core with their own delays.
-set_false_path -from [get_ports -filter "direction == input" {ring_* rst_ring_n}] -to [get_clocks clk_core]
-# Likewise for ring outputs launched by clk_core through that mux.
-set_false_path -from [get_clocks clk_core] -to [get_ports -filter "direction == output" ring_*]
+# through the test clock mux. The test modes time the ring ports against
+# clk_core at 40% of the period, so they get that budget here as well, and
+# only the ring clock's own budget stays off the clk_core paths.
+set ring_inputs [get_ports -filter "direction == input" {ring_* rst_ring_n}]
+set ring_outputs [get_ports -filter "direction == output" ring_*]
+set_input_delay {*}$core -add_delay -max $other_delay $ring_inputs
+set_input_delay {*}$core -add_delay -min 0 $ring_inputs
+set_output_delay {*}$core -add_delay -max $other_delay $ring_outputs
+set_output_delay {*}$core -add_delay -min 0 $ring_outputs
+set_false_path -from [get_clocks clk_ring] -through $ring_inputs -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through $ring_outputs -to [get_clocks clk_ring]
+
+# At the fast corner the flow read input hold about 10 ps better than the
+# sign-off (mc_rd_data[121], layout flow_be2): its reference register's clock
+# came 6 ps later and the port buffer 4 ps slower. The inputs on clk_core
+# therefore keep 15 ps more hold here.
+set core_inputs [get_ports -filter "direction == input" {mc_* ee_* rst_core_n scan_en scan_in*}]
+set_input_delay {*}$core -min -15 $core_inputs
 
 # test_mode is held by case analysis in every sign-off mode and never
 # switches during operation. The flow leaves it free only so that the clock
