@@ -29,7 +29,7 @@ unit:
 	$(MAKE) -C tests/datapath all
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench
