@@ -89,6 +89,42 @@ flow-from:
 	rm -f $(if $(filter 6_% 5_%,$(STAGE)),,$(RESULTS)/6_1_merged.gds) $(LOGS)/6_report.log
 	$(MAKE) -f $(MIE_ROOT)/tools/tools.mk $(UNTIL)
 
+# ECO on the routed layout, as the variant eco: the sign-off's own
+# extraction of the routed layout, then a delay buffer on each endpoint that
+# it reads within a few ps of a hold miss, placed and routed incrementally
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/mie/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_DIR)/logs/asap7/mie/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_DIR)/reports/asap7/mie/$(ECO_VARIANT)
+ECO_EXTRACT = $(FLOW_DIR)/eco_extract
+ECO_ORFS = cd $(MIE_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(MIE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(ECO_VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) MIE_ROOT=$(MIE_ROOT) MIE_NETLIST=$(MIE_NETLIST) \
+  DONT_USE_CELLS='$(DONT_USE)' -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+SIGNOFF ?= signoff
+
+.PHONY: eco
+eco: finish
+	$(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(MIE_ROOT)/flow/eco.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_EXTRACT)
+	cd $(MIE_ROOT) && $(SIGNOFF) run signoff/mie.toml --only parasitics -j $(THREADS) \
+	  -D layout=$(RESULTS) -D syn=$(SYN_DIR) --out $(ECO_EXTRACT) > $(FLOW_DIR)/eco_extract.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/eco_extract.log; exit 1)
+	test -r $(ECO_EXTRACT)/parasitics/SS.spef && test -r $(ECO_EXTRACT)/parasitics/FF.spef
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/scan_groups.txt $(ECO_RESULTS)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(MIE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SPEF_SLOW=$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_EXTRACT)/parasitics/FF.spef > /dev/null \
+	  || (tail -20 $(ECO_LOGS)/5_eco.log; exit 1)
+	grep -E "FLW-095[0-5]" $(ECO_LOGS)/5_eco.log
+	cp $(ECO_RESULTS)/5_eco_in.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/5_eco_in.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_eco_final.log 2>&1 || (tail -20 $(ECO_LOGS)/6_eco_final.log; exit 1)
+
 PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_ODB = $(RESULTS)/3_place.odb
 
@@ -142,42 +178,42 @@ equivalence: place
 
 # clock latency by group and corner, Vt shares and hold buffers of the
 # final layout, on its extracted parasitics
-FINAL_ODB = $(RESULTS)/6_final.odb
 .PHONY: clock-figures
-clock-figures: finish
-	$(ORFS) run RUN_SCRIPT=$(MIE_ROOT)/flow/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures \
-	  FIGURES_ODB=6_final.odb FIGURES_SDC=6_final.sdc FIGURES_SPEF=$(RESULTS)/6_final.spef \
-	  SCAN_GROUPS=$(RESULTS)/scan_groups.txt > /dev/null
-	grep -E "^latency|^  group|^cells|^hold|^(tns|wns|worst)" $(LOGS)/clock_figures.log
+clock-figures: eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(MIE_ROOT)/flow/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures \
+	  FIGURES_ODB=6_final.odb FIGURES_SDC=6_final.sdc FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  SCAN_GROUPS=$(ECO_RESULTS)/scan_groups.txt > /dev/null
+	grep -E "^latency|^  group|^cells|^hold|^(tns|wns|worst)" $(ECO_LOGS)/clock_figures.log
 
 # layout picture of the routed design
 .PHONY: routed-picture
-routed-picture: finish
-	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$(REPORTS)/routed_full.png \
-	  PICTURE_RESOLUTION=0.07 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1
+routed-picture: eco
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(ECO_REPORTS)/routed_full.png \
+	  PICTURE_RESOLUTION=0.07 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(ECO_REPORTS)/routed_picture.log 2>&1
 	mkdir -p $(MIE_ROOT)/doc/images
-	magick $(REPORTS)/routed_full.png -resize 800x $(MIE_ROOT)/doc/images/routed.png
+	magick $(ECO_REPORTS)/routed_full.png -resize 800x $(MIE_ROOT)/doc/images/routed.png
 
-# Hand-off views: GDS, LEF abstract, netlist, SDC and the Liberty of the
+# Hand-off views: GDS, LEF abstract, netlist, SPEF, SDC and the Liberty of the
 # top at the slow and the fast corner, each in a session with that corner
 # alone. The timing views come from the constraints without their driving
 # cells, which the model would otherwise count into every arc.
 VIEWS_DIR ?= $(MIE_ROOT)/build/views
 .PHONY: views
-views: finish
+views: eco
 	mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	grep -v "^set_driving_cell" $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_views.sdc
 	for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
+	  $(ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/mie.gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/mie.v
-	cp $(RESULTS)/6_final.def $(VIEWS_DIR)/mie.def
-	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/mie.sdc
-	cp $(RESULTS)/scan_chains.txt $(RESULTS)/scan_groups.txt $(VIEWS_DIR)/
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/mie.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/mie.v
+	cp $(ECO_RESULTS)/6_final.def $(VIEWS_DIR)/mie.def
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/mie.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS_DIR)/mie.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_groups.txt $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
 # sign-off of the routed layout in every mode, after the whole flow; the
 # top Makefile's recipe runs it, with four cores to stay within memory
-signoff: finish
+signoff: eco
 signoff: CONFIG += -j 4
