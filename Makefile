@@ -37,8 +37,12 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
+# the whole sign-off run and the project's own checks of the same layout;
+# both run, and either failing fails the target
 signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/mie
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/mie; status=$$?; \
+	  $(MAKE) --no-print-directory checks; checks=$$?; \
+	  test $$status -eq 0 && test $$checks -eq 0
 
 clean:
 	rm -rf build/syn build/flow build/signoff

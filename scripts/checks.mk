@@ -4,7 +4,8 @@ include $(CHECKS_ROOT)/tools/checks.mk
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_FLOW_DIR ?= $(or $(FLOW_DIR),$(CHECKS_ROOT)/build/flow)
-CHECK_VARIANT ?= $(or $(FLOW_VARIANT),base)
+# the layout after its ECO where there is one, else the flow's own
+CHECK_VARIANT ?= $(if $(wildcard $(CHECK_FLOW_DIR)/results/asap7/mie/eco/6_final.def),eco,base)
 CHECK_RESULTS ?= $(CHECK_FLOW_DIR)/results/asap7/mie/$(CHECK_VARIANT)
 CHECK_LOGS ?= $(CHECK_FLOW_DIR)/logs/asap7/mie/$(CHECK_VARIANT)
 
@@ -13,7 +14,7 @@ CHECK_STAGE ?= 6_final
 CHECK_DEF ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(CHECK_RESULTS)/$(CHECK_STAGE).v
 CHECK_SPEF ?= $(wildcard $(CHECK_RESULTS)/$(CHECK_STAGE).spef)
-CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_place.def
+CHECK_PLACED_DEF ?= $(CHECK_FLOW_DIR)/results/asap7/mie/base/3_place.def
 CHECK_SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
 CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
 CHECK_GROUPS ?= $(CHECK_RESULTS)/scan_groups.txt

@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 syn = "build/syn"
-layout = "build/flow/results/asap7/mie/base"
+layout = "build/flow/results/asap7/mie/eco"
 
 [files]
 synth = "$syn/mie.v"
