@@ -70,7 +70,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=backpressure +seed=2",
-      "+test=wrap_pair"
+      "+test=wrap_pair",
+      "+test=wrap_wait"
     ]
   },
   "spec": "doc/interface.rst",
