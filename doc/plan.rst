@@ -158,6 +158,12 @@ cells and macros over the core at the first scan netlist. The macros take
 of cells, the core is (10,500 + 8,730) / 0.53 = 36,280 um², about 233 x
 156 um. The outline is fixed at RTL freeze from the first scan netlist.
 
+The RTL is frozen at commit ``3fc7de0``. Its netlist holds 60,496 standard
+cells of 10,385 um², and its 18,833 flops add 1,373 um² when they take their
+scan twins, so cells and macros take 20,488 um². At 53% and 3:2 the core is
+240.840 x 160.920 um (38,756 um², 52.9% used), and with 2.16 um on each side
+the die is 245.160 x 165.240 um (40,510 um²). This outline is frozen.
+
 .. code-block:: text
 
             north: ee_rd_* (west half)      ee_wr_*, ee_wr_done* (east half)   clk_core (NE)
