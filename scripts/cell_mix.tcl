@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   dict incr by_vt $vt
 
-  # The repair names every hold buffer it adds holdN.
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # The repair names every hold buffer it adds holdN, the ECO eco_hold_N.
+  if {[regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters $name
@@ -58,15 +58,19 @@ if {$hold_pct >= $hold_limit} {
   check_fault [format "hold buffers take %.2f%% of cell area, not under %.0f%%" $hold_pct $hold_limit]
 }
 
-# The repair logs say how many hold buffers each step added; later steps can
-# size or remove some, so the count in the layout may be lower.
+# The repair and ECO logs say how many hold buffers each step added; later
+# steps can size or remove some, so the count in the layout may be lower.
 if {[info exists ::env(MIX_LOGS)] && $::env(MIX_LOGS) ne ""} {
   set logged 0
-  set logs [lsort [glob -nocomplain $::env(MIX_LOGS)/*.log]]
+  set logs {}
+  foreach folder $::env(MIX_LOGS) {
+    lappend logs {*}[lsort [glob -nocomplain $folder/*.log]]
+  }
   foreach path $logs {
     set file [open $path]
     foreach line [split [read $file] "\n"] {
-      if {[regexp {Inserted ([0-9]+) hold buffers} $line -> count]} {
+      if {[regexp {Inserted ([0-9]+) hold buffers} $line -> count]
+          || [regexp {FLW-0953\] ([0-9]+) delay buffers added} $line -> count]} {
         incr logged $count
       }
     }

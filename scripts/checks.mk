@@ -92,7 +92,7 @@ check-clock:
 MIX_DIR = $(CHECK_DIR)/mix
 check-cell-mix:
 	mkdir -p $(MIX_DIR)
-	$(call check_openroad,MIX_DEF=$(CHECK_DEF) MIX_LOGS=$(CHECK_LOGS),scripts/cell_mix.tcl) > $(MIX_DIR)/mix.log 2>&1; \
+	$(call check_openroad,MIX_DEF=$(CHECK_DEF) MIX_LOGS='$(sort $(CHECK_LOGS) $(CHECK_FLOW_DIR)/logs/asap7/mie/base)',scripts/cell_mix.tcl) > $(MIX_DIR)/mix.log 2>&1; \
 	  status=$$?; grep -E "^(mix|FAULT|cell mix)|rror" $(MIX_DIR)/mix.log; test $$status -eq 0
 
 # utilization as the plan counts it, at the placed design and the final one
