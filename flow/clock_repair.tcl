@@ -32,11 +32,10 @@ foreach gate $gates {
   }
 }
 
-# Each SRAM clock pin hangs on an ungated net of its own group gate through
-# a buffer of its own beside the macro. Of the nearest sinks on those nets,
-# the one whose arrival plus a buffer comes closest to the flops' mean at
-# the slow corner takes it, so the macro is clocked with the registers. The
-# gate stays that of the RTL, which the proofs compare the macro's clock to.
+# Each SRAM clock pin hangs on an ungated net of its own group gate, the
+# gate of the RTL, which the proofs compare the macro's clock to. The branch
+# has two buffers: one at the net's sink nearest to the macro, so that the
+# tree gains only one input, and one beside the macro's clock pin.
 proc arrival {pin_name} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}
   if {[regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -58,39 +57,22 @@ foreach inst [$block getInsts] {
   }
 }
 set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set buffer_delay 25.0
 utl::info FLW 940 [format "flops' mean clock arrival %.1f ps at the slow corner" $target]
 
-set master [$db findMaster BUFx4_ASAP7_75t_SL]
+# Candidate nets are ranked by the arrival at their nearest sink plus an
+# estimate of the branch, about 50 ps and 0.3 ps a micron at the slow
+# corner. The best five are connected in turn and timed, the one that brings
+# the macro's pin closest to the flops' mean is kept, and each trial sets the
+# estimate's offset for the next.
+set master [$db findMaster BUFx12_ASAP7_75t_SL]
+set branch_delay 50.0
+set wire_delay 0.3
 set added 0
 foreach entry $::sram_clock_pins {
   lassign $entry name gate
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   lassign [pin_centre $pin] pin_x pin_y
-  set near {}
-  foreach net [dict get $ungated $gate] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [pin_centre $iterm] x y
-        lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $iterm]
-      }
-    }
-  }
-  set best ""
-  foreach candidate [lrange [lsort -real -index 0 $near] 0 39] {
-    lassign $candidate distance iterm
-    set time [arrival [pin_name $iterm]]
-    if {$time eq ""} {
-      continue
-    }
-    set miss [expr {abs($time + $buffer_delay - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best [$iterm getNet]
-      set best_miss $miss
-      set best_distance $distance
-    }
-  }
 
   set box [$sram getBBox]
   set gap [expr {3 * $dbu}]
@@ -102,16 +84,81 @@ foreach entry $::sram_clock_pins {
   set buffer [odb::dbInst_create $block $master "clkbuf_sram_$added"]
   set net [odb::dbNet_create $block "clknet_sram_$added"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 941 [format "%s clock from %s, %.1f um away, %.1f ps off the mean" $name [$best getName] \
-    [expr {$best_distance / double($dbu)}] $best_miss]
+
+  set tap [odb::dbInst_create $block $master "clkbuf_sram_${added}_tap"]
+  set tap_net [odb::dbNet_create $block "clknet_sram_${added}_tap"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+  $tap setPlacementStatus PLACED
+  set tap_input [$tap findITerm A]
+
+  set candidates {}
+  foreach candidate [dict get $ungated $gate] {
+    set nearest ""
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_centre $iterm] sink_x sink_y
+        set distance [expr {abs($sink_x - $pin_x) + abs($sink_y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set sink $iterm
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      set time [arrival [pin_name $sink]]
+      if {$time ne ""} {
+        lappend candidates [list $candidate $sink [expr {$nearest / double($dbu)}] $time]
+      }
+    }
+  }
+
+  set best ""
+  for {set trial 0} {$trial < 5 && [llength $candidates]} {incr trial} {
+    set ranked [lsort -real -index 0 [lmap candidate $candidates {
+      lassign $candidate candidate_net sink distance time
+      list [expr {abs($time + $branch_delay + $wire_delay * $distance - $target)}] $candidate
+    }]]
+    set candidates [lmap entry [lrange $ranked 1 end] {lindex $entry 1}]
+    lassign [lindex $ranked 0 1] candidate_net sink distance time
+
+    $tap setLocation {*}[pin_centre $sink]
+    $tap_input connect $candidate_net
+    estimate_parasitics -placement
+    set pin_time [arrival [pin_name $pin]]
+    $tap_input disconnect
+    if {$pin_time eq ""} {
+      continue
+    }
+    set branch_delay [expr {$pin_time - $time - $wire_delay * $distance}]
+    if {$best eq "" || abs($pin_time - $target) < abs($best_time - $target)} {
+      set best $candidate_net
+      set best_sink $sink
+      set best_time $pin_time
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 943 "no clock arrival at $name from any net of $gate"
+  }
+
+  $tap setLocation {*}[pin_centre $best_sink]
+  $tap_input connect $best
+  utl::info FLW 941 [format "%s clock from %s, %.1f um away, %.1f ps at the pin, %+.1f ps from the mean" \
+    $name [$best getName] $best_distance $best_time [expr {$best_time - $target}]]
   incr added
 }
 global_connect
+
+estimate_parasitics -placement
+set pin_times [lmap entry $::sram_clock_pins {arrival "[string map {\\ ""} [lindex $entry 0]]/clk"}]
+utl::info FLW 944 [format "SRAM clock pins at %.1f to %.1f ps, flops' mean %.1f ps" \
+  [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $target]
 
 # Every input that switches gets a buffer of its own, which the repairs
 # keep. rst_core_n had lost its buffer to the reset logic behind it.
