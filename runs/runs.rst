@@ -124,6 +124,46 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      - 
      - 0
      - 13,930
+   * - ``flow_be4/finish``
+     - GDS, current RTL, ring ports and input hold margin in the flow
+     - 0
+     - 0
+     - +5.8
+     - 125
+     - 0
+     - 13,693
+   * - ``flow_be4/slack``
+     - sign-off slack of ``finish``
+     - met
+     -
+     - −0.1 (1 endpoint)
+     -
+     -
+     - 13,693
+   * - ``flow_be4/eco``
+     - hold ECO, one delay buffer; sign-off slack of it
+     - met
+     -
+     - met
+     -
+     - 0
+     - 13,693
+   * - ``flow_ct/base0``
+     - GDS, ``flow_be4``'s scripts on the frozen netlist
+     - 0
+     - 0
+     - +5.8
+     -
+     - 0
+     -
+   * - ``flow_ct/base``
+     - GDS, group gates locked, ring clock mux moved, SRAM branches timed
+     - 0
+     - 0
+     - +6.2
+     - 133
+     - 0
+     - 13,391
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -285,3 +325,119 @@ sparse mesh. The rtl check failed because the RTL of ``u_slot``,
 synthesized, while equivalence with its own netlist passed. Coverage and
 mutants belong to the benches. The full summary is in
 ``runs/signoff/signoff2.txt``.
+
+Ring ports and input hold in the flow (``flow_be4``)
+----------------------------------------------------
+
+This is the first layout of the current RTL. Two causes of the misses of
+``signoff2`` were removed in the flow's constraints. The flow had made the
+ring inputs false paths to ``clk_core``, because in ``func`` they meet only
+``clk_ring``. With ``test_mode`` free, the test clock mux also clocks the
+ring registers from ``clk_core``, and ``shift`` times the ring ports against
+``clk_core`` at 40% of the period. The flow now gives them that budget on
+``clk_core`` as well, and cuts only the paths that the ring clock's own
+4 ns budget would put on ``clk_core``.
+
+The input hold misses came from a difference in reading. On the layout of
+``flow_be2`` the flow's fast corner gave ``mc_rd_data[121]`` a hold slack of
+−0.1 ps where the sign-off gave −9.9 ps::
+
+  flow      reference register clock 213.3 ps, input buffer 21.7 ps, slack -0.15 ps
+  sign-off  reference register clock 207.1 ps, input buffer 17.9 ps, slack -9.9 ps
+
+The inputs on ``clk_core`` now keep 15 ps more hold in the flow, where a
+global margin of 15 ps (``flow_be3``) had cost 10,329 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flow_be2`` and ``signoff2``
+     - ``flow_be4``
+   * - hold buffers (flow, after the tree)
+     - 5,657
+     - 7,932
+   * - hold-buffer area, share of cell area
+     -
+     - 6.09% (9,699 buffers in the final layout)
+   * - setup, ``shift`` at SS (sign-off)
+     - −16.6 ps, 17 endpoints
+     - met
+   * - hold, FF, every mode (sign-off)
+     - −9.9 to −11.3 ps, 2 to 3 ``mc_rd_data`` endpoints
+     - −0.1 ps, 1 endpoint in ``func`` and ``capture``
+
+The remaining endpoint was the staging SRAM's ``wd_in[245]``, driven by
+``u_read_path.input_data[245]``. The new ECO stage (``flow/eco.tcl``) reads
+the sign-off's own extraction of the routed layout, puts a delay buffer in
+front of each endpoint within 3 ps of a hold miss where setup leaves room,
+and routes the touched nets again. It added one buffer, and detailed
+routing ended with no violation. The stage takes about 12 minutes, 11 of
+them in the sign-off's extraction and timing.
+
+Clock insertion at the slow corner (``flow_ct``)
+------------------------------------------------
+
+The clock check on ``flow_be4`` read 317.3 to 409.7 ps of insertion and
+92.3 ps of skew at the slow corner, against 350 and 80 ps. The flops alone
+spanned 317.3 to 352.7 ps, and the latest pins were the SRAM clocks::
+
+  clock: func slow insertion 317.3 to 409.7 ps over 18435 register clock pins, skew 92.3 ps
+  clock: earliest u_read_path.input_data[123]$_DFF_P_/CLK, latest u_refresh.u_staging_high.u_array/clk
+
+Tracing the tree gave three causes. The tree builder had moved the four
+group gates from the centre towards their registers (group 2's gate to
+(46, 107) um, group 0's to (77, 66) um), so the trunk ran from the northeast
+corner to the west edge and back, and the gates' clocks arrived 60 ps
+apart. The ring clock mux stood by the ``clk_ring`` port on the west edge
+while its 408 registers spread over the die. In test mode they belong to
+group 2, whose branch then took about 190 ps from the mux alone, and the
+tree builder delayed the other three groups to match. Each SRAM clock
+branch had been chosen with 25 ps assumed for its buffer and wire, where a
+BUFx4 driving the 25 fF clock pin took 50 to 60 ps, and the macros landed up
+to 110 ps late.
+
+The group gates are now swapped to SLVT and then locked at the centre of
+the sinks. The mux, also in SLVT, stands halfway from the gates to the
+centre of its registers. Each SRAM clock branch has two BUFx12 buffers, one
+at the chosen net's sink nearest the macro and one beside the macro. The
+candidate nets are ranked by an estimate fitted on 250 measured trials
+(about 50 ps and 0.3 ps a micron, 2.6 ps of residual spread), and the best
+five are connected and timed in turn. The tree builder's settings stayed as
+they were: lists of stronger buffers read 3 to 17 ps worse, and a looser
+skew bound built the same tree. Both rows below have the same netlist and
+placement, routed and measured by ``make check-clock`` on their own SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flow_ct/base0``
+     - ``flow_ct/base``
+   * - slow corner, insertion and skew
+     - 317.3 to 409.7 ps, 92.3 ps
+     - 271.8 to 300.0 ps, 28.3 ps
+   * - typical corner
+     - 244.1 to 317.9 ps, 73.8 ps
+     - 210.1 to 233.2 ps, 23.1 ps
+   * - fast corner
+     - 204.0 to 268.2 ps, 64.2 ps
+     - 177.6 to 198.4 ps, 20.8 ps
+   * - SRAM clock pins at the slow corner
+     - 334.5 to 409.7 ps
+     - 273.5 to 295.4 ps
+   * - shift groups against their slots, slow corner
+     - −16.1 to +78.3 ps
+     - −13.3 to +14.9 ps
+   * - setup and hold worst slack (flow, extracted)
+     - +68.4 and +5.8 ps
+     - +61.6 and +6.2 ps
+   * - hold buffers, share of cell area
+     - 9,699, 6.09%
+     - 6,344, 3.97%
+
+The mux's new place lengthens the ``clk_ring`` tree in ``func`` by about
+28 ps on average. The clock check at the tree stage reads the tree about
+110 ps slower than routed, because that run takes the kit's stock clock wire
+value (51 ohm/um) in place of the flow's M5 setting, so it is read on the
+routed layout only.
