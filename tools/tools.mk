@@ -103,11 +103,19 @@ ECO_ORFS = cd $(MIE_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
   DONT_USE_CELLS='$(DONT_USE)' -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 SIGNOFF ?= signoff
 
-.PHONY: eco
+# The stock flow writes its GDS again on every call, so the ECO is redone
+# only when the routed database or the ECO script changes in content.
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(MIE_ROOT)/flow/eco.tcl
+.PHONY: eco eco-stage
 eco: finish
-	$(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk $(ECO_RESULTS)/6_final.gds
+	sha1sum $(ECO_INPUTS) > $(FLOW_DIR)/eco_inputs.sha1
+	if test -r $(ECO_RESULTS)/6_final.gds && cmp -s $(FLOW_DIR)/eco_inputs.sha1 $(ECO_RESULTS)/inputs.sha1; then \
+	  echo "eco: inputs unchanged"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk eco-stage; \
+	fi
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(MIE_ROOT)/flow/eco.tcl
+eco-stage:
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_EXTRACT)
 	cd $(MIE_ROOT) && $(SIGNOFF) run signoff/mie.toml --only parasitics -j $(THREADS) \
 	  -D layout=$(RESULTS) -D syn=$(SYN_DIR) --out $(ECO_EXTRACT) > $(FLOW_DIR)/eco_extract.log 2>&1 \
@@ -124,6 +132,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(MIE_ROOT)/flow/eco.tcl
 	cp $(ECO_RESULTS)/5_eco_in.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/5_eco_in.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_eco_final.log 2>&1 || (tail -20 $(ECO_LOGS)/6_eco_final.log; exit 1)
+	cp $(FLOW_DIR)/eco_inputs.sha1 $(ECO_RESULTS)/inputs.sha1
 
 PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_ODB = $(RESULTS)/3_place.odb
