@@ -164,6 +164,22 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      - 133
      - 0
      - 13,391
+   * - ``flow``, ``make signoff``
+     - GDS and ECO (no endpoint to mend), scripts of ``70e1a2c``
+     - 0
+     - 0
+     - +6.2
+     - 133
+     - 0
+     - 13,391
+   * - ``signoff3``
+     - whole sign-off of ``flow``
+     - +73.9
+     -
+     - +3.3
+     -
+     - 0
+     - 13,391
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -441,3 +457,26 @@ The mux's new place lengthens the ``clk_ring`` tree in ``func`` by about
 110 ps slower than routed, because that run takes the kit's stock clock wire
 value (51 ohm/um) in place of the flow's M5 setting, so it is read on the
 routed layout only.
+
+Third whole sign-off (``make signoff``, ``signoff3``)
+-----------------------------------------------------
+
+``make signoff`` built the frozen RTL from an empty build folder with the
+scripts of commit ``70e1a2c``: synthesis, the flow to GDS, the ECO stage
+(which found no endpoint within 3 ps of a hold miss), then the whole
+sign-off run at four jobs in 79 minutes. Every check passed but one::
+
+  PASS  slack        54 of 54 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  FAIL  record       14 of 17 items passed
+          fail excepted_endpoints: 1368, recorded as 1404 (within 0.02)
+          fail setup_slack_ns: 0.073913, recorded as -0.016584 (within 0.0235)
+
+The ``record`` baseline in ``runs/signoff.csv`` held the figures of
+``signoff2``, whose layout predated the frozen RTL, and had no entry for the
+bench's new figure ``bench_wrap_stall_cycles``. The figures moved for the
+reasons recorded above, so a run with ``--record`` renews the baseline. The
+DRC deck ran on 85 of the die's 425 windows, drawn by the sign-off, and
+64,968 markers in 14 rules that stock blocks also break were not judged.
+The excerpt is ``runs/signoff/signoff3.txt``.
