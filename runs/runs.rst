@@ -180,6 +180,14 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      - 0
      - 13,391
+   * - ``signoff4``
+     - whole sign-off of ``flow`` with ``--record``, ``SIGNOFF PASS``
+     - +73.9
+     -
+     - +3.3
+     -
+     - 0
+     - 13,391
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -480,3 +488,11 @@ reasons recorded above, so a run with ``--record`` renews the baseline. The
 DRC deck ran on 85 of the die's 425 windows, drawn by the sign-off, and
 64,968 markers in 14 rules that stock blocks also break were not judged.
 The excerpt is ``runs/signoff/signoff3.txt``.
+
+A second whole run on the same layout, with ``--record`` (``signoff4``,
+100 minutes at four jobs beside a CI run), gave ``SIGNOFF PASS`` with 28
+checks passed. Its ``record`` check wrote the 16 figures to
+``runs/signoff.csv`` and compared nothing. They equal the figures of
+``signoff3``: setup slack +73.9 ps (``func`` at SS), hold slack +3.3 ps
+(``capture`` at FF), 13,391 um² of cells, 69.8 mW and 1.03 mm of wire. The
+excerpt is ``runs/signoff/signoff4.txt``.
