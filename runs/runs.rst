@@ -494,5 +494,5 @@ A second whole run on the same layout, with ``--record`` (``signoff4``,
 checks passed. Its ``record`` check wrote the 16 figures to
 ``runs/signoff.csv`` and compared nothing. They equal the figures of
 ``signoff3``: setup slack +73.9 ps (``func`` at SS), hold slack +3.3 ps
-(``capture`` at FF), 13,391 um² of cells, 69.8 mW and 1.03 mm of wire. The
+(``capture`` at FF), 13,391 um² of cells, 69.8 mW and 1,031,760 um of wire. The
 excerpt is ``runs/signoff/signoff4.txt``.
