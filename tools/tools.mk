@@ -205,14 +205,19 @@ routed-picture: eco
 # Hand-off views: GDS, LEF abstract, netlist, SPEF, SDC and the Liberty of the
 # top at the slow and the fast corner, each in a session with that corner
 # alone. The timing views come from the constraints without their driving
-# cells, which the model would otherwise count into every arc.
+# cells, which the model would otherwise count into every arc. Each mode's
+# constraints are written out resolved, in a session with both corners.
 VIEWS_DIR ?= $(MIE_ROOT)/build/views
+VIEWS_MODES = func shift capture
 .PHONY: views
 views: eco
 	mkdir -p $(VIEWS_DIR)
 	grep -v "^set_driving_cell" $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_views.sdc
 	for corner in slow fast; do \
 	  $(ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
+	done
+	for mode in $(VIEWS_MODES); do \
+	  $(ECO_ORFS) run VIEWS_MODE=$$mode RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/mie.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/mie.v
