@@ -129,3 +129,21 @@ ir-maps:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py --title "shift, 50% toggle" \
 	  --vdd $(IR_DIR)/shift/VDD.csv --vss $(IR_DIR)/shift/VSS.csv --def $(CHECK_DEF) \
 	  --out $(CHECKS_ROOT)/doc/images/ir_shift.png
+
+# the hand-off views read back in fresh sessions: the abstract and both
+# timing models with the block as a macro in a small top, and the netlist
+# with each mode's constraints; any warning fails. VIEWS_DIR names the folder.
+VIEWS_DIR ?= $(CHECKS_ROOT)/build/views
+VIEWS_CHECK_DIR = $(CHECK_DIR)/views
+VIEWS_CHECK_STEPS = macro func shift capture
+.PHONY: views-check
+views-check:
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	printf '%s\n' $(VIEWS_CHECK_STEPS) | xargs -n 1 -P $(CHECK_THREADS) sh -c '$(call check_openroad, \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_STEP=$$0,scripts/views_check.tcl) > $(VIEWS_CHECK_DIR)/$$0.log 2>&1'; status=$$?; \
+	for step in $(VIEWS_CHECK_STEPS); do \
+	  grep -h -E "^(views|FAULT|check)" $(VIEWS_CHECK_DIR)/$$step.log || { echo "FAULT: $$step gave no result"; status=1; }; \
+	  if grep -H -E "WARNING|Warning|ERROR|Error" $(VIEWS_CHECK_DIR)/$$step.log; then status=1; fi; \
+	done; \
+	test $$status -eq 0
