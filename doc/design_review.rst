@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Each fault found is listed below with
 the change made and the test or run that covers it. A second reading of the
-plan added the cases from row 14 on. The covering tests are named by their
-bench run (``+test=NAME``), protocol model or flow script.
+plan added the cases from row 14 on, and a review of the wait buffer and
+of the sweep window added those from row 20 on. The covering tests are named
+by their bench run (``+test=NAME``), protocol model or flow script.
 
 .. list-table::
    :header-rows: 1
@@ -156,15 +157,82 @@ bench run (``+test=NAME``), protocol model or flow script.
        for almost a whole sweep, about 131,000 cycles, and the in-order
        ``ee_wr`` port stops every later write behind it.
      - medium
-     - Not fixed yet. A side buffer for waiting writes would let other writes
-       pass. The stall is stated in the interface specification.
-     - open; bench ``wrap_pair`` measures the stall (2,766 cycles for two
-       lines 300 apart in sweep order)
+     - A wait buffer of four entries takes every write that must wait, and
+       later writes of other lines pass it. Writes of one line keep their
+       order. Five writes waiting at once still stop the port, for at most
+       the rest of one refresh (plan, section Waiting writes).
+     - message model (wait buffer, full buffer and order cases); bench
+       ``wrap_review`` (lines 9 and 10 of one region, 10 first),
+       ``wrap_overlap`` (wraps in one and in two regions under demand
+       writes, and a full buffer), ``wrap_pair``, ``wrap_wait``
    * - 19
      - A line replaced by an older authentic copy after the sweep has read
        it and before its write-back is accepted passes a demand read under
-       the old epoch, and the write-back then hides the rollback.
+       the old epoch. A write made from that read waits until the line is
+       new and is stored as counter 1 under the new epoch, so the rollback
+       is never detected, whereas the same write made outside the window is
+       found by the next sweep.
      - high
-     - Not fixed yet. The gap is stated in the interface specification. A
-       compare of window returns with the staged copy would close it.
-     - open; message model (the sequence is in the protocol model document)
+     - A demand return of a window line is compared with the counter of the
+       line's staged copy, or with the refresh return when it comes later.
+       A difference ends the refresh with a digest fault. The interface
+       specification, section Refresh, states what is detected and when.
+     - message model (window compare, case 9 with the dependent write);
+       bench ``window_rollback``
+   * - 20
+     - With five writes waiting, a write that does not wait is held for the
+       rest of the running refresh and a whole second one, and one more
+       refresh for each further waiting wrap.
+     - medium
+     - The bound is stated as such in the plan, section Waiting writes, with
+       147,447 cycles for a refresh with no demand.
+     - bench ``wrap_overlap`` (a full buffer and the hold of a write behind
+       it)
+   * - 21
+     - A hot page that wraps fills the buffer, and every later write of any
+       line then moves at the refresh's pace, not only the page's.
+     - low
+     - The plan states the pace of a full buffer for the whole port.
+     - bench ``wrap_overlap`` (write rate while the buffer is full)
+   * - 22
+     - At a refresh end a younger wrap from the write queue could start the
+       next refresh ahead of an older waiting one, without limit, and a
+       waiting wrap discarded at the last epoch left the rule for the others
+       open.
+     - medium
+     - When a refresh ends, the writes that waited for it are tried, oldest
+       first, before the queue goes on. A discarded wrap starts nothing and
+       the next is tried. A write whose line is new may go ahead of an
+       older one that waits for the end.
+     - message model (two waiting wraps at a refresh end); bench
+       ``wrap_overlap``. The last-epoch case needs 2^24 refreshes and is
+       left to the message model, whose epochs end at 2.
+   * - 23
+     - The protocol model and the refresh section still described a write
+       port that a waiting write holds.
+     - medium
+     - Both were brought to the wait buffer, and the message model was
+       checked again before the RTL was changed.
+     - ``make model``
+   * - 24
+     - A discard that must give its pulse after every earlier write would
+       wait for a write in the wait buffer and stop the port again.
+     - low
+     - A discard waits only for the earlier writes that did not wait.
+     - message model (order property); bench ``wrap_overlap``
+   * - 25
+     - Rule 5 named only ``ee_wr`` transfers, but an encryption engine that
+       holds ``ee_rd_ready`` for an ``ee_wr_done`` pulse deadlocks with one
+       window write.
+     - low
+     - Rule 5 forbids both, and the interface states that at most ten
+       writes are outstanding.
+     - message model (``messages_deadlock``)
+   * - 26
+     - Requesting sweeps at an interval gives no firm bound on the time to
+       find a rollback, and spends epochs.
+     - medium
+     - The interface states the time of a pass over all regions and its
+       cost of one epoch a region. No bound is claimed.
+     - bench ``wrap_wait`` (sweep rate with no demand, which sets the time
+       of a pass)

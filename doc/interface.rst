@@ -221,8 +221,10 @@ core reset.
 Demand writes
 -------------
 
-Writes are taken in order. Let C be the line's expected epoch (the region's
-epoch, or the next one for a line that a running refresh has already
+Writes are decided in the order in which ``ee_wr`` takes them, except that a
+write that must wait (see Refresh) is set aside in a wait buffer of four
+entries and later writes pass it. Let C be the line's expected epoch (the
+region's epoch, or the next one for a line that a running refresh has already
 re-tagged), c the write's ``ee_wr_ctr`` and e its ``ee_wr_epoch``.
 
 .. list-table::
@@ -246,13 +248,49 @@ re-tagged), c the write's ``ee_wr_ctr`` and e its ``ee_wr_epoch``.
 
 The digest is kept modulo 2^40. Each write taken on ``ee_wr`` gives one
 ``ee_wr_done`` pulse, with its address, once the controller has accepted the
-line on ``mc_wr`` or the engine has discarded it. The pulses come in the order
-of ``ee_wr``. ``ee_wr_ready`` is low while the engine is disabled or has no
-valid key, while the write queue is full, and while a write waits (see
-Refresh). A waiting write holds the port, so later writes wait behind it.
+line on ``mc_wr`` or the engine has discarded it. The pulses of writes that
+did not wait come in the order of ``ee_wr``, and a discarded one among them
+gives its pulse only after every earlier write that did not wait. A write that waited gives its
+pulse when it is done, so the pulses of later writes of other lines can come
+before it.
+
+A write of a line that has an earlier write in the wait buffer waits behind
+it, so the writes of one line are decided, sent on ``mc_wr`` and reported in
+the order of ``ee_wr``. While all four entries of the wait buffer are in use,
+the next write is not decided until one is free, and the writes behind it fill
+the write queue of four entries. ``ee_wr_ready`` is low while the engine is
+disabled or has no valid key and while the write queue is full. At most ten
+writes are taken and not yet reported at any time: one in the input register,
+four in the write queue, four in the wait buffer and one in the ``mc_wr``
+register.
 
 Refresh
 -------
+
+A line's tag binds its address, data, counter and epoch, so a demand read
+fails its check (fault of kind 1) on any line that the engine did not tag
+under the epoch that the check uses. An older authentic copy of the line,
+tagged under that epoch with a lower counter, passes the check and returns its
+data with status 0. Such a rollback is found only by a refresh of the line's
+region, in one of three ways:
+
+- the older copy is in memory when the sweep reads the line, so the sweep sum
+  falls short of the digest (fault of kind 3 when the refresh ends), or the
+  copy is from an earlier epoch and fails its check (kind 2);
+- a write made from a read of the older copy was counted before the sweep
+  read the line, so the digest exceeds the counters in memory (kind 3);
+- a demand read of a line in the sweep window returned another counter than
+  the sweep's copy of the line, which marks the refresh (kind 3 when it ends).
+
+A rollback that is undone before the sweep reads its line, and from which no
+write is counted before then, is never detected. Reads meanwhile return the
+older data with status 0, and a write made from them after the sweep has read
+the line is stored as a write with an older epoch (counter 1). Rollbacks are
+therefore found only as often as regions are swept. A wrap sweeps its own
+region, and software can request a sweep of any region (see Sweep request and
+fault clear). A pass over all 2,048 regions takes at least 2,048 refreshes,
+0.36 s with no demand and 1.3 s under full demand, and spends one epoch of
+each region.
 
 One refresh runs at a time. It moves one region from epoch E to E + 1. It is
 started by a wrapping write of line w, which is the first line of the new
@@ -269,6 +307,15 @@ written back on ``mc_wr`` with ECC field {0, new tag}, and its counter is added
 to the sweep sum. A line that fails is logged as a fault of kind 2, adds
 nothing and is not written back, so it keeps failing under E + 1. Write-backs
 leave in sweep order, interleaved with demand writes.
+
+While a line is in the window, the controller accepts no write of it (demand
+writes of window lines wait, and the write-back is not yet sent), so every
+copy of it that the controller returns is the copy that the sweep read. The
+engine compares the counter of each demand return of a window line with the
+counter of the line's staged copy, or with that of the refresh return when it
+arrives later. A difference marks the refresh, which then ends with a fault of
+kind 3 whatever the sweep sum. The demand read itself is passed as its check
+under E decides.
 
 During the sweep each line of the region is in one of three states.
 
@@ -299,13 +346,20 @@ new line to the new digest. A demand write of a window line waits until the
 line is new. A wrapping write of an old line waits the same
 way, and is then a write of a new line with an older epoch (counter 1). A
 wrapping write of a new line, or of a line in another region, waits until the
-refresh ends and then starts the next refresh. The sequencer requests no line
-for which a demand write has taken its slot and has not yet been accepted by
-the controller. A waiting write has no slot, so it never holds back the
-sweep.
+refresh ends and then starts the next refresh. A waiting write is put into
+the wait buffer and tried again once its line is new or the refresh that it
+waits for has ended. Of the waiting writes that may be tried, the one that
+``ee_wr`` took first goes first. When a refresh ends, every write that waited
+for it is tried, oldest first, before the next write of the write queue is
+decided, so the oldest waiting wrapping write starts the next refresh and the
+others wait again. A waiting wrap that is discarded at the last epoch starts
+nothing, and the next one is tried. The sequencer requests no line for which a
+demand write has taken its slot and has not yet been accepted by the
+controller. A waiting write has no slot, so it never holds back the sweep.
 
 The wrapping line w adds 255 to the sweep sum. When every line is new, the
-sweep sum is compared with the old digest. A difference logs a fault of kind 3
+sweep sum is compared with the old digest. A difference, or a mark from the
+window compare, logs a fault of kind 3
 with the region's first line address, and means that a line of the region was
 rolled back and has already been re-tagged, so the whole region must be
 treated as lost. In either case the entry becomes {E + 1, new digest}. A sweep
@@ -324,14 +378,7 @@ free: a check or re-tag whose staging read meets a refresh return's write in
 the same cycle gives up its slot, which can be granted again two cycles
 later. A sweep with no demand then takes at most 9 cycles a line, against 8 at
 every slot. A line written more than 256 times during one refresh of
-its region holds the write port until that refresh ends.
-
-A rollback made inside the window is not detected. If a line is replaced by
-an older authentic copy after the sweep has read it and before its
-write-back is accepted, a demand read in that gap passes under E and returns
-the older data, and the write-back then restores the current copy, so the
-digest stays consistent. The protocol model shows this sequence. A check of
-window returns against the staged copy would close it and is not built.
+its region waits in the wait buffer until that refresh ends.
 
 Collisions
 ----------
@@ -352,10 +399,15 @@ Collisions
    * - a demand write and a refresh request of one line
      - the request waits until the write is accepted by the controller
    * - a wrap while a refresh runs
-     - the wrapping write waits as stated in Refresh
-   * - a sweep request while a refresh runs or a wrapping write waits
-     - held (``STATUS.sweep_pending``) until the refresh ends and the waiting
-       write has started its own, then started
+     - the wrapping write waits in the wait buffer as stated in Refresh, and
+       later writes of other lines pass it
+   * - a write of a line whose earlier write waits
+     - waits behind it, and both are sent and reported in ``ee_wr`` order
+   * - a write while four writes wait
+     - not decided until one of them leaves the wait buffer
+   * - a sweep request while a refresh runs or a write waits
+     - held (``STATUS.sweep_pending``) until the refresh ends and no write
+       waits, then started
    * - a sweep request and a wrapping write in the same cycle
      - the write starts its refresh first
    * - a commit during traffic
@@ -578,9 +630,10 @@ The engine's behaviour above holds when the neighbours keep these rules.
 4. The encryption engine issues no read of a line to the controller while
    its write of that line has not been reported by ``ee_wr_done``.
 5. The encryption engine takes every ``ee_rd`` transfer within a bounded time
-   and never makes ``ee_rd_ready`` wait for an ``ee_wr`` transfer. Otherwise a
-   write that waits for a window line can hold ``ee_wr`` while the read queue
-   fills and the line's refresh return cannot arrive.
+   and never makes ``ee_rd_ready`` wait for an ``ee_wr`` transfer or an
+   ``ee_wr_done`` pulse. A write that waits for a window line is reported
+   only after the line's refresh return has arrived, and that return can sit
+   behind demand returns that fill the read queue.
 6. ``ring_node_id``, ``test_mode`` and ``scan_en`` are static in functional
    operation.
 7. After a core reset the controller returns or drops every refresh read that

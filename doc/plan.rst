@@ -227,4 +227,50 @@ Refresh cost
 
 A refresh checks and re-tags 16,383 lines in two slots each. At every slot it
 takes 16,383 x 2 x 4 = 131,064 cycles (154 us), and at a quarter of the slots
-under full demand 617 us.
+under full demand 524,256 cycles (617 us), or 32 cycles a line.
+
+Waiting writes
+--------------
+
+A write waits for one of three reasons while a refresh runs. A write of a
+window line waits until the line's write-back is accepted, which takes at most
+the 64 lines of the window at the refresh's pace, about 2,000 cycles under full
+demand. A wrapping write of an old line of the refreshing region waits until
+the sweep has passed its line, and a wrapping write of a new line or of another
+region waits until the refresh ends. Either of the last two can take a whole
+refresh. With an in-order write port every later write would wait as long.
+
+Waiting writes are therefore set aside in a wait buffer, and later writes of
+other lines pass them. The buffer is sized for traffic in which at most two
+wraps of each kind overlap one refresh, twice the two cases that the design
+review found: a second line of the refreshing region at counter 255 and a wrap
+in a second region. Writes of window lines also take entries, but each for at
+most about 2,000 cycles. That gives four entries. An entry holds the line's
+data, address, counter, tag field, wrap flag and state, 612 flops, so the
+buffer adds 2,448 scan flops (about 900 um²) and wider multiplexers on the
+modify and output paths. The first synthesis of the change gave 1,350 um² more
+cells and 1,553 um² of scan twins in all, 56.8% of the frozen core.
+
+While four writes wait, the next write is not decided and the write queue
+fills behind it, so ``ee_wr`` stops. The port then takes one write each time an
+entry leaves. An entry that waits for its line leaves at the latest when the
+refresh ends, and when it ends the oldest waiting wrap starts the next refresh
+and leaves too. A write that does not wait is therefore held for at most the
+rest of the running refresh, plus one whole refresh for each waiting wrap
+beyond four ahead of it. A refresh takes up to 16,383 x 9 = 147,447 cycles
+with no demand and 524,256 cycles at one slot in four. With four or fewer
+writes waiting, ``ee_wr`` keeps the rate of the writes that do not wait.
+
+A hot page whose 64 lines reach counter 255 together and are written in
+address order shows the pace of a full buffer. The first write wraps, the next
+four fill the buffer with old lines at the front of the sweep, and each later
+write of the page waits until the oldest of them is new. Every write behind
+them, of any line, then moves at the refresh's pace of one line in 32 cycles,
+for about 60 x 32 = 1,920 cycles. If a later line of the page wraps first, the
+lines below it lie at the end of the sweep and hold the buffer for almost the
+whole refresh.
+
+A write's decision is made in its modify stage, so a write that is turned
+back has used a slot. A waiting write is tried again only once its line is new
+or the refresh that it waits for has ended, so it uses one slot more for its
+line and one for each refresh that it waits out.
