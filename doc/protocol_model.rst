@@ -20,7 +20,13 @@ reading, holding the counter and epoch of its last verified read, or writing.
 It issues a read only from idle or holding and a write only from holding, so
 it keeps rules 3 and 4 of the Interface specification, section Rules for the
 neighbours. It may leave a verified read untaken for any number of steps, but
-whether it takes one never depends on ``ee_wr`` (rule 5).
+whether it takes one never depends on ``ee_wr`` (rule 5). Under rules 3 and 4
+two writes of one line are never in the engine at once, since the second
+needs a read that must wait for the first write's done pulse. To reach the
+case of a write behind an earlier write of its line, the run
+``messages_repeat`` lets the encryption engine write a held line twice for one
+read, once in a run. That breaks rule 3, so the checks of the digest and of
+faults are relaxed after it as after a corrupted epoch.
 
 The controller reads a line's stored record when it accepts the request. It
 returns accepted reads in any order, one at a time on ``mc_rd``, and holds a
@@ -33,10 +39,18 @@ record passes a check under epoch E when the engine made it and its epoch is
 E.
 
 The engine is modelled as the Interface specification states it in the
-sections Demand reads, Demand writes, Refresh and Collisions. Writes enter through ``ee_wr``
-into an input register, where a waiting write holds the port. A tagged write,
-or a marker for a discarded one, passes through a queue of one entry to the
-``mc_wr`` register, which demand writes and write-backs share. The sequencer
+sections Demand reads, Demand writes, Refresh and Collisions. Writes enter
+through ``ee_wr`` into an input register, where each is decided. A write that
+must wait, or that finds an earlier write of its line in the wait buffer, is
+put into the wait buffer, and the write behind it is decided next. While the
+buffer is full the input register holds its write undecided, so ``ee_wr``
+stops. A waiting write is tried again once it would no longer wait and no
+earlier write of its line waits, the oldest such write first. A wrap in the
+input register is decided only after every waiting write that can go, so that
+the oldest waiting wrap starts the next refresh. Other writes are decided in
+either order against the retries. A tagged write, or a marker for a discarded
+one, passes through a queue of one entry to the ``mc_wr`` register, which
+demand writes and write-backs share. The sequencer
 keeps two lines in flight, requests them in sweep order, writes back in sweep
 order, holds the old and new digests and the sweep sum, and ends the refresh
 when every line of the region is new. A demand return is checked and handed to
@@ -46,7 +60,8 @@ The attacker acts once in a run. It may roll a line back to its record before
 the last write (counter one lower, older data), replay the line's record
 under the previous epoch, or forge the line so that its tag is not the
 engine's. These two replays stand for every older record, since a record of
-the present epoch passes its check and one of an earlier epoch fails it.
+the present epoch passes its check and one of an earlier epoch fails it. In
+``messages_outside`` it never acts on a line in the sweep window.
 
 .. list-table::
    :header-rows: 1
@@ -63,13 +78,18 @@ the present epoch passes its check and one of an earlier epoch fails it.
      - 0 to 3, so the fourth write of a line in one epoch wraps
    * - epochs
      - 0 to 2
+   * - wait buffer
+     - 2 entries, behind an input register of 1 write
    * - tagged write queue
      - 1 entry, then the ``mc_wr`` register
    * - digest
      - modulo 32
 
-The model runs in three configurations, which differ only in constants that
-the Makefile sets.
+Two entries are the fewest at which two wraps can wait at the end of a
+refresh and at which the buffer fills with the encryption engine's three
+lines, so that the stall behind a full buffer stays reachable. The model
+runs in six configurations, which differ only in constants that the Makefile
+sets.
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +102,27 @@ the Makefile sets.
      - reads and writes lines 0 and 1, writes line 4 once
      - none
      - no error
+   * - ``messages_repeat``
+     - reads and writes line 0, writes line 4 once, writes line 0 twice for
+       one read once
+     - none
+     - no error
    * - ``messages_attack``
      - reads and writes line 0, writes line 4 once, holds one corrupted
        (newer) epoch once
      - on line 0 or 1
      - no error
+   * - ``messages_outside``
+     - reads and writes line 0, writes line 4 once, stale-write check on
+     - on line 0 or 1, outside the sweep window
+     - no error
+   * - ``messages_window``
+     - as in ``messages_outside``
+     - on line 0 or 1, at any time
+     - stale write passes a sweep
    * - ``messages_deadlock``
-     - as in ``messages``, but takes no verified read while one of its writes
-       waits on ``ee_wr``
+     - reads and writes lines 0 to 3, writes line 4 once, and takes no
+       verified read while one of its writes waits on ``ee_wr``
      - none
      - deadlock
 
@@ -108,7 +141,12 @@ The checks are made in the steps where the state they need changes.
        controller has accepted, unless the attacker replayed that line. With
        no attack every verified read has status ok.
    * - order
-     - ``ee_wr_done`` pulses come in ``ee_wr`` order, one for each write.
+     - Each write taken on ``ee_wr`` gives exactly one ``ee_wr_done`` pulse.
+       The writes of one line are accepted on ``mc_wr`` and reported in
+       ``ee_wr`` order. The pulse of a write that never entered the wait
+       buffer comes after the pulses of every earlier write that never
+       entered it, discards included. A write that waited may be reported
+       after later writes of other lines.
    * - digest
      - With no attack, no tagged write pending and no refresh of the region,
        the digest equals the sum of the region's counters and every line is
@@ -117,6 +155,10 @@ The checks are made in the steps where the state they need changes.
      - A refresh that read a record the attacker had changed ends with a line
        or digest fault. No fault is logged without an attack or a corrupted
        epoch.
+   * - stale write
+     - In ``messages_outside`` and ``messages_window``, a refresh that read a
+       record written from a rolled-back read (one that passed its check with
+       older data) ends with a fault.
    * - deadlock
      - Rumur's deadlock check. At any point the neighbours may stop issuing
        requests while they go on answering, and every such drain must reach
@@ -125,17 +167,27 @@ The checks are made in the steps where the state they need changes.
      - A return, write-back, verified read or done pulse that its receiver does
        not expect is an error.
    * - coverage
-     - Every case listed in the model (window write, wraps of old, new and
-       other-region lines, reads of the wrapping line, replays, forgeries and
-       more) must be reached, or the run fails.
+     - Every case listed in the model must be reached, or the run fails. The
+       list holds the window write, wraps of old, new and other-region lines,
+       reads of the wrapping line, replays and forgeries, and for the wait
+       buffer a write that passes a waiting one, a write behind a waiting
+       write of its line that would otherwise go, a write held by a full
+       buffer, two waiting wraps at a refresh end and a waiting wrap that
+       starts a refresh while another write waits. A case that a
+       configuration cannot reach is not required in it.
 
 A drain that went round in a cycle would escape the deadlock check, but while
 draining every step moves a transfer on or starts one of a bounded number of
 refreshes, so no such cycle exists.
 
-The model leaves out the following. Lines 2 and 3 are only swept, so their
-counters stay at zero, and line 4 is written once, with a wrapping write. In
-the attack run the encryption engine uses line 0 alone. The verified-read
+The model leaves out the following. The wait buffer has two entries and the
+tagged write queue one, against four each in the design, so a stall behind a
+full buffer is reached with three waiting lines rather than five. Except in
+``messages_deadlock``, lines 2 and 3 are only swept, so their counters stay at
+zero, and line 4 is written once, with a wrapping write. In the attack runs
+the encryption engine uses line 0 alone, so the wait buffer never fills
+there. Two writes of one line in the engine at once are reached only in
+``messages_repeat``, with line 0. The verified-read
 register and the read queue are folded into the check, addresses outside the
 window, the register ring, commits and resets are absent, and refresh returns
 are matched by line rather than by staging slot. An exhausted epoch, and a
@@ -203,8 +255,8 @@ model covers, but the refresh share check does not see the regrant.
 Results
 -------
 
-Measured with ``make model`` on the project machine while other jobs ran. The
-whole target takes about four minutes, compilation included.
+Measured with ``make -C model/murphi`` on the project machine while other jobs
+ran. The whole target took about eight minutes, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -215,24 +267,39 @@ whole target takes about four minutes, compilation included.
      - time
      - verdict
    * - ``messages``
-     - 10,569,700
-     - 38,784,761
-     - 40 s
+     - 20,802,456
+     - 79,000,546
+     - 104 s
+     - no error
+   * - ``messages_repeat``
+     - 1,651,196
+     - 5,627,165
+     - 7 s
      - no error
    * - ``messages_attack``
-     - 19,741,440
-     - 71,624,440
-     - 81 s
+     - 32,089,140
+     - 119,289,461
+     - 165 s
      - no error
+   * - ``messages_outside``
+     - 3,709,114
+     - 12,810,700
+     - 18 s
+     - no error
+   * - ``messages_window``
+     - 2,498,350
+     - 8,521,223
+     - 44 s
+     - stale write passes a sweep, as expected
    * - ``messages_deadlock``
-     - 4,022
-     - 11,160
-     - under 1 s
+     - 316,382
+     - 1,117,438
+     - 4 s
      - deadlock, as expected
    * - ``pipeline``
      - 16,641,666
      - 46,448,338
-     - 47 s
+     - 49 s
      - no error
    * - ``pipeline_early``
      - 11,479,286
@@ -246,7 +313,11 @@ whole target takes about four minutes, compilation included.
      - lost increment, as expected
 
 Each check was also seen to fail once on a design with one rule taken out.
-These runs were made by hand and are not part of ``make model``.
+These runs were made by hand and are not part of ``make model``. The last two
+rows were run on the model with the wait buffer (``messages_repeat`` and
+``messages_attack`` with the rule taken out, one thread), the others on the
+model before it. The stale-write check fails in ``messages_window`` and passes
+in ``messages_outside`` within ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +343,11 @@ These runs were made by hand and are not part of ``make model``.
      - stale entry read
    * - one slot a phase every eight cycles (a slot every cycle)
      - write buffer overflow
+   * - a write waits behind an earlier waiting write of its line
+     - writes of one line out of ``ee_wr`` order (8,135 states)
+   * - a discard waits for the earlier write in the ``mc_wr`` register
+     - done pulses of writes that did not wait out of ``ee_wr`` order
+       (9,518 states)
 
 Findings
 --------
@@ -284,24 +360,48 @@ into the tagged write queue, and the marker gives its pulse only when it
 reaches the head and no demand write waits in the ``mc_wr`` register. The RTL
 must keep the same order (case 2).
 
-**A read that waits for a write deadlocks the sweep.** With an encryption
-engine that holds ``ee_rd_ready`` low while its own write waits on ``ee_wr``,
-the checker finds a deadlock in 10 steps (case 1). A write of a window line
-waits and holds ``ee_wr``, the next write cannot be taken, the encryption
-engine stops taking verified reads, a demand return blocks ``mc_rd``, and the
-refresh returns that would make the line new cannot arrive. With rule 5 of
-Rules for the neighbours the same state drains.
+**A write made from a rollback inside the sweep window is never detected.**
+When the attacker replays a line's earlier record after the sequencer has read
+the line and before the controller accepts its write-back, a demand read
+accepted in that span passes its check under E and returns the old data and
+counter. A write that the encryption engine makes from that read is decided
+once the line is new, as a new-line write with an older epoch, and is stored
+with counter 1 under E + 1. The new digest counts it once, so this refresh and
+every later one pass, and the write built on the old data stays in memory
+(``messages_window``, 60 steps, case 14). The same read and write outside the
+window store counter c + 1 against a digest that already counts the rolled-back
+write, and the next sweep logs a fault of kind 3. ``messages_outside``, in
+which the attacker never touches a window line, passes the same check. The
+window therefore gives the attacker more than a transient swap. The Interface
+specification, section Refresh, states that a copy put in inside the window is
+undone by the write-back, which holds for the line but not for a write made
+from the copy. It also states that a rollback is detected exactly when the
+older copy is in memory at the sweep's read, while a write from a rolled-back
+read outside the window is detected although the older copy is gone by then
+(case 3). A compare of a window line's demand return with its staged copy, or
+with its refresh return when that comes later, would close the case and is not
+modelled.
 
-**A rollback inside the sweep window is never reported.** When the attacker
-replays a line's earlier record after the sequencer has read the line and
-before the controller accepts its write-back, a demand read accepted in that
-span passes its check under E and returns the old data. The write-back then
-restores the line, and a write that the encryption engine makes from the old
-counter lands on a new line with an older epoch and stores counter 1, so the
-digest stays right and no refresh reports anything (case 9). This is the
-general exposure of a rollback that is undone before the next sweep, but here
-the engine undoes it itself. The specification must either accept it in
-writing or compare a demand return of a window line with the staged copy.
+**A read that waits for a write still deadlocks the engine.** With an
+encryption engine that holds ``ee_rd_ready`` low while one of its writes waits
+on ``ee_wr``, the shortest deadlock found (15 steps) needs no waiting write.
+A write-back held behind a demand return of its line holds ``mc_wr``, the
+write queue and the input register fill, the next write stays on ``ee_wr``,
+and the encryption engine then leaves the demand return untaken (case 21). The
+deadlock through a full wait buffer comes one step later (16 steps, found in a
+run by hand with ``--max-errors 40``): two window writes fill the buffer, the
+wrap of line 4 waits undecided in the input register, the next write stays on
+``ee_wr``, and a demand return blocks the refresh returns of the window lines
+(case 15). With three lines the buffer of two entries hides the deadlock, so
+the run uses lines 0 to 3. Rule 5 of Rules for the neighbours is needed for
+both, so its stated reason covers only the second.
+
+**Two writes of one line in the wait buffer need a rule-3 violation.** Under
+rules 3 and 4 a second write of a line needs a read that waits for the first
+write's done pulse, so the rule that a write waits behind an earlier write of
+its line is reached only with ``messages_repeat``. There the second write of a
+window line is decided after the line has become new and before the first is
+tried again, and without the rule it would overtake the first on ``mc_wr``.
 
 **The digest cannot tell a rollback from an encryption engine's counter
 error.** In the attack run, an encryption engine that presents a newer epoch
@@ -333,14 +433,22 @@ Decisions in the models
 These choices were made while writing the models and are stated here for the
 specification.
 
-1. A discarded write reports ``ee_wr_done`` in ``ee_wr`` order, after every
-   earlier write has been accepted by the controller.
+1. A discarded write that did not wait reports ``ee_wr_done`` after every
+   earlier write that did not wait. Every discard, one that waited included,
+   passes through the tagged write queue as a marker, so it also follows the
+   earlier writes of its line.
 2. The refresh's closing entry write, {E + 1, new digest}, uses the table's
    read-modify-write path in a slot, like a demand write.
 3. The wrapping line is outside the sweep window and occupies no staging slot.
-4. A sweep request that finds a refresh running is held, and a wrapping write
-   that waited for that refresh starts its own first.
-5. The message model restarts from a cleared table at an exhausted epoch, as
+4. A sweep request is held while a refresh runs or any write waits, so every
+   waiting wrap starts its refresh first.
+5. A wrap taken on ``ee_wr`` is not decided while a waiting write could go,
+   because a wrap decided in the step after a refresh ends would otherwise
+   start the next refresh ahead of an older waiting wrap. The RTL needs the
+   same hold between its modify stage and its retries.
+6. A write that finds the wait buffer full is held undecided even when it
+   would not wait, as the Interface specification states.
+7. The message model restarts from a cleared table at an exhausted epoch, as
    a new key and a cleared table are then required, so the engine's handling
    of later writes to that region is not checked.
 
@@ -349,17 +457,18 @@ Cases for the testbench
 
 Region A has lines A0 to A3 and region B has line B0. E is region A's epoch
 before the refresh. Each encryption-engine write uses the counter and epoch of
-its last read of the line. Cases 1 to 9 come from the message model and cases
-10 to 13 from the pipeline model.
+its last read of the line. Cases 1 to 9 and 14 to 21 come from the message
+model and cases 10 to 13 from the pipeline model. Cases 1, 14, 15 and 21 follow
+counterexamples. Case 1 is the earlier form of the deadlock, whose write on
+``ee_wr`` the wait buffer now takes.
 
 1. **Write waits while a verified read is held.** Read A0, and have the
    controller accept it and hold the return. Request a sweep of region A and
    let the sequencer request A0 and A1. Write A1 (it waits in the window) and
    present a write of B0. Have the controller present the demand return of A0
    before the refresh returns. Expected: the encryption engine takes
-   ``ee_rd`` for A0 while B0 is not yet taken, the refresh returns follow,
-   A1 is stored with counter 1 under E + 1, B0 is taken, and the done pulses
-   come in ``ee_wr`` order.
+   ``ee_rd`` for A0, B0 is taken, decided and reported before A1, the refresh
+   returns follow, and A1 is stored with counter 1 under E + 1.
 2. **Discard behind a pending write.** Write A0 and hold ``mc_wr_ready`` low.
    Write B0 with an epoch one above region B's. Expected: a fault of kind 5,
    and the done pulse of B0 only after that of A0, which follows the
@@ -406,11 +515,59 @@ its last read of the line. Cases 1 to 9 come from the message model and cases
     demand read of R in the next slot. Expected: the read is checked under
     E + 1.
 
+14. **Write from a rollback inside the window.** As case 9, and then write A0
+    with the counter and epoch that the rolled-back read returned (0, E),
+    before or after the write-back is accepted. Let the refresh end and
+    request a second sweep of region A. Expected, as the protocol stands: A0
+    is stored with counter 1 under E + 1, and neither refresh logs a fault.
+    A design that compares window returns with the staged copy must instead
+    log a fault.
+15. **Full wait buffer and a held read.** Read B0 and have the controller hold
+    the return. Request a sweep of region A, let the sequencer request every
+    line and hold the refresh returns. Write four lines of region A (they
+    wait), then a wrap of a line of region C and further writes. Return B0's
+    read, then the refresh returns. Expected: the encryption engine takes
+    ``ee_rd`` for B0 while ``ee_wr`` is stopped, the fifth write is decided
+    only after the first waiting write leaves, and every write is done.
+16. **Write passes a waiting write.** During a sweep of region A, write a
+    window line of A, then write B0. Expected: B0 is accepted on ``mc_wr`` and
+    reported first, and the window write is stored with counter 1 under
+    E + 1 after its line's write-back.
+17. **Write of a line behind its waiting write.** During a sweep of region A,
+    write old line A2 as a wrap (counter 255, epoch E), then write A2 again
+    with counter 0 and epoch E, which alone would be stored at once. Expected:
+    both wait, both are stored as new-line writes with counter 1 once the
+    sweep has passed A2, in ``ee_wr`` order on ``mc_wr`` and ``ee_wr_done``.
+    Repeat with a window line whose write-back is accepted between the two
+    writes, before the first is tried again.
+18. **Writes behind a full wait buffer.** Fill the wait buffer with four
+    window writes and present writes of other regions. Expected: the
+    following writes are taken until the write queue is full and then
+    ``ee_wr_ready`` falls, none of them is decided until an entry leaves, and
+    their done pulses keep ``ee_wr`` order among themselves.
+19. **Two waiting wraps at a refresh end.** During a sweep of region A, write
+    B0 as a wrap, then bring new line A0 to 255 and write it as a wrap, and
+    request a sweep. Expected: when the refresh of A ends, B0's wrap starts
+    the refresh of B and A0's wrap waits again, then A0's wrap starts the
+    next refresh of A, and the sweep request starts last.
+20. **Wrap on ``ee_wr`` at the end of a refresh.** With a wrap of B0 waiting
+    for the refresh of A, present a wrap of a line of region C so that it
+    reaches the modify stage in the cycle after the refresh of A ends.
+    Expected: B0's wrap starts the next refresh and C's wrap waits.
+21. **Write-back held behind a demand return while writes queue.** Read A0
+    and have the controller hold the return. Write A1, A2 and A3 and further
+    lines, and hold ``mc_wr_ready`` low until a sweep of region A has staged
+    A0 and presented its write-back, so that the write queue fills and
+    ``ee_wr_ready`` falls. Then raise ``mc_wr_ready`` while the write-back
+    waits for the demand return of A0. Expected: the encryption engine takes
+    ``ee_rd`` for A0 while ``ee_wr`` is stopped, the write-back and the
+    writes are accepted, and the done pulses come in ``ee_wr`` order.
+
 Running the models
 ------------------
 
 ``make model`` runs them, or ``make -C model/murphi`` alone. ``rumur`` comes
-from the distribution's package (version 2025.02.02 here). A run that ends without its
-expected verdict, runs over five minutes (``TIME_LIMIT``, in seconds) or
-cannot be built fails the target. The two variants fail the target when they
-do not find their error. Each trace is in ``build/model/RUN.log``.
+from the distribution's package (version 2025.02.02 here). A run that ends
+without its expected verdict, runs over five minutes (``TIME_LIMIT``, in
+seconds) or cannot be built fails the target. The three failing variants fail
+the target when they do not find their error. Each trace is in ``build/model/RUN.log``.

@@ -34,6 +34,8 @@ DIGEST_MASK = (1 << DIGEST_BITS) - 1
 TAG_BITS = 56
 TAG_MASK = (1 << TAG_BITS) - 1
 STAGING_SLOTS = 64
+WAIT_ENTRIES = 4
+WRITE_QUEUE_ENTRIES = 4
 
 # ee_rd_status
 STATUS_OK = 0
@@ -52,6 +54,7 @@ FAULT_COUNT_MAX = 0xFFFF
 FORWARDED = "forwarded"
 DISCARDED = "discarded"
 WAITS = "waits"
+UNDECIDED = "undecided"
 
 # line states during a refresh
 OLD = "old"
@@ -196,7 +199,9 @@ class _Write:
         self.epoch = epoch
         self.ecc = None
         self.wrapping = False
+        self.waited = False
         self.finished = False
+        self.reported = False
 
 
 class Engine:
@@ -218,7 +223,8 @@ class Engine:
         self.fault_kind = 0
         self.fault_addr = 0
         self.epoch_exhausted = False
-        self._waiting = None
+        self._waiting = []
+        self._undecided = collections.deque()
         self._demand_writes = collections.deque()
         self._done_order = collections.deque()
 
@@ -285,7 +291,7 @@ class Engine:
 
     @property
     def ee_wr_ready(self):
-        return self.key_valid and self.enabled and self._waiting is None
+        return self.key_valid and self.enabled and len(self._undecided) < WRITE_QUEUE_ENTRIES
 
     @property
     def irq_fault(self):
@@ -293,11 +299,12 @@ class Engine:
 
     @property
     def idle(self):
-        return not self._demand_writes and self.refresh is None and self._waiting is None
+        return (not self._demand_writes and self.refresh is None and not self._waiting
+                and not self._undecided)
 
     @property
-    def waiting_write(self):
-        return None if self._waiting is None else self._waiting.addr
+    def waiting_writes(self):
+        return [write.addr for write in self._waiting]
 
     # fault log
     def _log_fault(self, kind, addr):
@@ -340,9 +347,23 @@ class Engine:
             raise NotReady("ee_wr_ready is low")
         write = _Write(addr, data, ctr, epoch)
         self._done_order.append(write)
-        self._waiting = write
-        outcome = self._take_write(write)
+        if len(self._waiting) == WAIT_ENTRIES or self._undecided:
+            self._undecided.append(write)
+            outcome = WriteOutcome(UNDECIDED, None)
+        else:
+            outcome = self._decide(write)
         self._settle()
+        return outcome
+
+    # a write of a line with an earlier write in the wait buffer waits behind it
+    def _decide(self, write):
+        if any(earlier.addr == write.addr for earlier in self._waiting):
+            outcome = WriteOutcome(WAITS, None)
+        else:
+            outcome = self._take_write(write)
+        if outcome.action == WAITS:
+            write.waited = True
+            self._waiting.append(write)
         return outcome
 
     def _take_write(self, write):
@@ -373,13 +394,11 @@ class Engine:
         return self._forward(write, ecc_field(counter, self._tag(write.addr, write.data, counter, expected)))
 
     def _forward(self, write, ecc):
-        self._waiting = None
         write.ecc = ecc
         self._demand_writes.append(write)
         return WriteOutcome(FORWARDED, ecc)
 
     def _discard(self, write, kind):
-        self._waiting = None
         self._log_fault(kind, write.addr)
         write.finished = True
         return WriteOutcome(DISCARDED, None)
@@ -520,18 +539,49 @@ class Engine:
             if self.refresh is not None and self.refresh.complete():
                 self._end_refresh()
                 progress = True
-            if self._waiting is not None:
-                if self._take_write(self._waiting).action != WAITS:
-                    progress = True
-            if self.sweep_pending and self.key_valid and self.refresh is None and self._waiting is None:
+            if self._retry_waiting():
+                progress = True
+            elif self._undecided and len(self._waiting) < WAIT_ENTRIES:
+                self._decide(self._undecided.popleft())
+                progress = True
+            if self.sweep_pending and self.key_valid and self.refresh is None and not self._waiting:
                 self._start_sweep()
                 progress = True
             if self.commit_pending and not self.enabled and self.idle:
                 self._load_commit()
                 progress = True
+        self._report_done()
 
-        while self._done_order and self._done_order[0].finished:
-            self._done_pulses.append(self._done_order.popleft().addr)
+    # waiting writes are tried again oldest first, and a write that waits
+    # again keeps its place
+    def _retry_waiting(self):
+        for index, write in enumerate(self._waiting):
+            if any(earlier.addr == write.addr for earlier in self._waiting[:index]):
+                continue
+            if self._take_write(write).action != WAITS:
+                del self._waiting[index]
+                return True
+        return False
+
+    # a write that did not wait reports after every earlier one that did not
+    # wait, and every write reports after the earlier writes of its line
+    def _report_done(self):
+        pulsed = True
+        while pulsed:
+            pulsed = False
+            earlier_lines = set()
+            earlier_unreported = False
+            for write in self._done_order:
+                ready = write.finished and write.addr not in earlier_lines
+                if ready and (write.waited or not earlier_unreported):
+                    write.reported = True
+                    self._done_pulses.append(write.addr)
+                    pulsed = True
+                    break
+                earlier_lines.add(write.addr)
+                if not write.waited:
+                    earlier_unreported = True
+            self._done_order = collections.deque(write for write in self._done_order if not write.reported)
 
     # register ring
     def ring_write(self, address, value):
@@ -931,14 +981,14 @@ def scenario_whole_region(check):
     bench.read(window_line)
     engine.take_done()
     check.expect(bench.write(window_line, 1) == WriteOutcome(WAITS, None), "window line write waits")
-    check.expect(not engine.ee_wr_ready, "ee_wr_ready low while a write waits")
+    check.expect(engine.ee_wr_ready and engine.waiting_writes == [window_line], "write set aside, ee_wr_ready high")
     bench.return_lines(reversed(requests))
     bench.check_all()
     bench.write_back(10)
     data, ecc = bench.memory[window_line]
     check.expect(engine.read_return(window_line, data, ecc).epoch == 0, "window line under E before its write-back")
     bench.write_back(1)
-    check.expect(engine.ee_wr_ready and engine.waiting_write is None, "waiting write goes once the line is new")
+    check.expect(engine.ee_wr_ready and not engine.waiting_writes, "waiting write goes once the line is new")
     data, ecc = bench.memory[window_line]
     check.expect(engine.read_return(window_line, data, ecc) == VerifiedRead(data, 0, 1, STATUS_OK),
                  "window line under E + 1 after its write-back")
@@ -959,7 +1009,7 @@ def scenario_whole_region(check):
 
     # wrapping write of an old line
     check.expect(bench.write(late_line, 1).action == WAITS, "wrapping write of an old line waits")
-    while engine.waiting_write is not None:
+    while engine.waiting_writes:
         bench.step_refresh()
     released = engine.accept_write()
     bench.store(released)
@@ -1032,6 +1082,123 @@ def scenario_wrap_of_other_region(check):
     check.expect(engine.entry(wrapping) == (1, 0) and engine.fault_count == 0, "wrapped region clean")
     check.expect(engine.refresh is not None and engine.refresh.region == 46, "sweep started last")
     check.expect(bench.read(addr) == VerifiedRead(line_data(addr, 1), 0, 1, STATUS_OK), "w under epoch 1")
+
+
+def scenario_wait_buffer(check):
+    bench = Bench()
+    engine = bench.engine
+    region = 48
+    window = [bench.address(region, offset) for offset in (5, 6, 7, 8)]
+    other = [bench.address(region + 1, offset) for offset in range(6)]
+    bench.initialize(region, range(SHORT_SWEEP))
+    engine.take_done()
+    engine.request_sweep(region)
+    requests = bench.request_all()
+
+    # a later write passes a waiting one
+    bench.read(window[0])
+    check.expect(bench.write(window[0], 1).action == WAITS, "window line waits")
+    check.expect(bench.write(other[0]).action == FORWARDED, "write of another line passes it")
+    bench.deliver()
+    check.expect(engine.take_done() == [other[0]], "passing write reported first")
+
+    # writes of one line keep their order
+    check.expect(bench.write(window[0], 2).action == WAITS, "second write of the line waits behind the first")
+    check.expect(engine.waiting_writes == [window[0], window[0]], "both in the wait buffer")
+
+    # full buffer
+    for addr in window[1:3]:
+        bench.read(addr)
+        bench.write(addr, 1)
+    check.expect(len(engine.waiting_writes) == WAIT_ENTRIES, "four writes wait")
+    outcomes = [bench.write(addr).action for addr in other[1:5]]
+    check.expect(outcomes == [UNDECIDED] * 4, "writes behind a full buffer are not decided")
+    check.expect(not engine.ee_wr_ready and engine.accept_write() is None, "ee_wr stops once the queue is full")
+
+    # the sweep frees the buffer in order
+    bench.return_lines(reversed(requests))
+    bench.check_all()
+    bench.write_back(6)
+    first = engine.accept_write()
+    second = engine.accept_write()
+    check.expect((first.data, second.data) == (line_data(window[0], 1), line_data(window[0], 2)),
+                 "writes of one line reach mc_wr in ee_wr order")
+    check.expect(split_ecc(first.ecc)[0] == 1 and split_ecc(second.ecc)[0] == 1, "both stored as new-line writes")
+    check.expect(engine.take_done() == [window[0], window[0]], "and are reported in ee_wr order")
+    check.expect(engine.ee_wr_ready and len(engine.waiting_writes) == 2, "ee_wr goes on with two entries free")
+    released = []
+    while True:
+        line = engine.accept_write()
+        if line is None:
+            break
+        released.append(line.addr)
+    check.expect(released == other[1:5], "undecided writes decided in ee_wr order")
+    check.expect(engine.take_done() == other[1:5], "and reported before the waiting writes")
+    bench.run_refresh()
+    bench.deliver()
+    check.expect(engine.take_done() == window[1:3] and engine.fault_count == 0, "waiting writes done last")
+
+
+def scenario_same_line_order(check):
+    bench = Bench()
+    engine = bench.engine
+    region = 52
+    addr = bench.address(region, 10)
+    bench.initialize(region, range(SHORT_SWEEP))
+    engine.take_done()
+    engine.request_sweep(region)
+    bench.return_lines([engine.request_line()])
+
+    # the second write alone would be stored at once, on an old line
+    first = engine.write(addr, line_data(addr, 1), COUNTER_MAX, 0)
+    second = engine.write(addr, line_data(addr, 2), 0, 0)
+    check.expect((first.action, second.action) == (WAITS, WAITS), "second write waits behind the wrap")
+    check.expect(engine.waiting_writes == [addr, addr], "both in the wait buffer")
+    for _ in range(SHORT_SWEEP):
+        if not engine.waiting_writes:
+            break
+        bench.step_refresh()
+    check.expect(engine.take_done() == [], "no pulse before the controller accepts")
+    lines = [engine.accept_write(), engine.accept_write()]
+    check.expect([line and line.data for line in lines] == [line_data(addr, 1), line_data(addr, 2)],
+                 "mc_wr in ee_wr order")
+    check.expect(engine.take_done() == [addr, addr], "one pulse for each write")
+
+
+def scenario_waiting_wraps(check):
+    bench = Bench()
+    engine = bench.engine
+    swept, wrapping = 56, 57
+    new_wrap = bench.address(swept, 0)
+    other_wrap = bench.address(wrapping, 0)
+    bench.initialize(swept, range(SHORT_SWEEP))
+    bench.initialize(wrapping, range(SHORT_SWEEP))
+    for _ in range(COUNTER_MAX - 1):
+        bench.update(other_wrap)
+    engine.request_sweep(swept)
+    bench.return_lines([engine.request_line()])
+    bench.check_all()
+    bench.write_back()
+    for _ in range(COUNTER_MAX):
+        bench.update(new_wrap)
+    engine.take_done()
+
+    bench.read(other_wrap)
+    check.expect(bench.write(other_wrap, 1).action == WAITS, "wrap of another region waits")
+    bench.read(new_wrap)
+    check.expect(bench.write(new_wrap, 1).action == WAITS, "wrap of a new line waits")
+    engine.request_sweep(58)
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == wrapping,
+                 "oldest waiting wrap starts the next refresh")
+    check.expect(engine.waiting_writes == [new_wrap] and engine.sweep_pending, "the other wrap and the sweep wait")
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == swept, "then the second wrap")
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == 58, "then the sweep request")
+    check.expect(engine.take_done() == [other_wrap, new_wrap] and engine.fault_count == 0, "both reported")
 
 
 def scenario_hidden_rollback(check):
@@ -1345,6 +1512,9 @@ SCENARIOS = [
     scenario_whole_region,
     scenario_wrap_of_new_line,
     scenario_wrap_of_other_region,
+    scenario_wait_buffer,
+    scenario_same_line_order,
+    scenario_waiting_wraps,
     scenario_hidden_rollback,
     scenario_replay,
     scenario_forgery,

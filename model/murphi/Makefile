@@ -7,8 +7,8 @@ BUILD ?= ../../build/model
 
 RUMUR_FLAGS = --threads $(THREADS) --pack-state off --colour off
 
-PASSING := messages messages_attack pipeline pipeline_early
-FAILING := messages_deadlock pipeline_no_forwarding
+PASSING := messages messages_repeat messages_attack messages_outside pipeline pipeline_early
+FAILING := messages_deadlock messages_window pipeline_no_forwarding
 
 .PHONY: all $(PASSING) $(FAILING)
 
@@ -21,6 +21,13 @@ $(BUILD):
 $(BUILD)/messages.m: mie_messages.m | $(BUILD)
 	cp $< $@
 
+$(BUILD)/messages_repeat.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  EE_REPEATS: false;/  EE_REPEATS: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' $< > $@.tmp
+	grep -q '^  EE_REPEATS: true;' $@.tmp
+	grep -q '^  EE_LINES: 1;' $@.tmp
+	mv $@.tmp $@
+
 $(BUILD)/messages_attack.m: mie_messages.m | $(BUILD)
 	sed -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
 	    -e 's/^  EE_FAULTS: false;/  EE_FAULTS: true;/' \
@@ -30,9 +37,33 @@ $(BUILD)/messages_attack.m: mie_messages.m | $(BUILD)
 	grep -q '^  EE_LINES: 1;' $@.tmp
 	mv $@.tmp $@
 
+# two stale-write runs, with the attacker kept off the sweep window and not
+$(BUILD)/messages_outside.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' \
+	    -e 's/^  STALE_WRITES_CHECKED: false;/  STALE_WRITES_CHECKED: true;/' \
+	    -e 's/^  WINDOW_ATTACKS: true;/  WINDOW_ATTACKS: false;/' $< > $@.tmp
+	grep -q '^  ATTACKS: true;' $@.tmp
+	grep -q '^  EE_LINES: 1;' $@.tmp
+	grep -q '^  STALE_WRITES_CHECKED: true;' $@.tmp
+	grep -q '^  WINDOW_ATTACKS: false;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_window.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' \
+	    -e 's/^  STALE_WRITES_CHECKED: false;/  STALE_WRITES_CHECKED: true;/' $< > $@.tmp
+	grep -q '^  ATTACKS: true;' $@.tmp
+	grep -q '^  EE_LINES: 1;' $@.tmp
+	grep -q '^  STALE_WRITES_CHECKED: true;' $@.tmp
+	mv $@.tmp $@
+
+# four lines of writes, so that the wait buffer fills before ee_wr stops
 $(BUILD)/messages_deadlock.m: mie_messages.m | $(BUILD)
-	sed -e 's/^  READS_WAIT_FOR_WRITES: false;/  READS_WAIT_FOR_WRITES: true;/' $< > $@.tmp
+	sed -e 's/^  READS_WAIT_FOR_WRITES: false;/  READS_WAIT_FOR_WRITES: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 4;/' $< > $@.tmp
 	grep -q '^  READS_WAIT_FOR_WRITES: true;' $@.tmp
+	grep -q '^  EE_LINES: 4;' $@.tmp
 	mv $@.tmp $@
 
 $(BUILD)/pipeline.m: mie_pipeline.m | $(BUILD)
@@ -52,6 +83,7 @@ $(BUILD)/pipeline_no_forwarding.m: mie_pipeline.m | $(BUILD)
 # the run without forwarding reports several traces, since the lost write
 # is not the first error found
 $(BUILD)/messages_deadlock.checker: THREADS = 1
+$(BUILD)/messages_window.checker: THREADS = 1
 $(BUILD)/pipeline_no_forwarding.checker: THREADS = 1
 $(BUILD)/pipeline_no_forwarding.checker: RUMUR_FLAGS += --max-errors 4
 
@@ -70,6 +102,7 @@ $(PASSING): %: $(BUILD)/%.checker
 	fi
 
 EXPECTED_messages_deadlock := deadlock
+EXPECTED_messages_window := write made from a rolled-back read passed a sweep
 EXPECTED_pipeline_no_forwarding := invariant "no digest increment lost" failed
 
 # a failing run must stop with exit status 1 on the error it is there to show

@@ -6,6 +6,7 @@ const
   EPOCH_LAST: 2;
   WINDOW_SIZE: 2;
   QUEUE_DEPTH: 1;
+  WAIT_DEPTH: 2;
   DIGEST_MODULUS: 32;
 
   -- lines that the encryption engine and the attacker use
@@ -16,6 +17,17 @@ const
   -- switches
   ATTACKS: false;
   EE_FAULTS: false;
+
+  -- true lets the encryption engine write a line twice for one read, once in
+  -- a run, which rule 3 forbids but which is the only way that two writes of
+  -- one line are in the engine at once
+  EE_REPEATS: false;
+
+  -- true checks that a write made from a rolled-back read is caught by a
+  -- later sweep, and false in WINDOW_ATTACKS keeps the attacker off the
+  -- lines in the sweep window
+  STALE_WRITES_CHECKED: false;
+  WINDOW_ATTACKS: true;
 
   -- true gives the encryption engine that takes no verified read while one
   -- of its writes waits on ee_wr
@@ -30,19 +42,23 @@ type
   digest_t: 0..DIGEST_MODULUS - 1;
   queue_index_t: 0..QUEUE_DEPTH - 1;
   queue_count_t: 0..QUEUE_DEPTH;
-  order_index_t: 0..LINE_LAST;
-  order_count_t: 0..LINE_LAST + 1;
+  wait_index_t: 0..WAIT_DEPTH - 1;
+  wait_count_t: 0..WAIT_DEPTH;
+  order_index_t: 0..LINE_LAST + 1;
+  order_count_t: 0..LINE_LAST + 2;
 
   data_t: enum { data_newest, data_older, data_forged };
 
-  -- tampered is for the checker only and marks a record that is not the
-  -- engine's last write of the line
+  -- tampered and stale are for the checker only. tampered marks a record
+  -- that is not the engine's last write of the line, stale one written from
+  -- a read that returned a rolled-back record
   stored_t: record
     epoch: epoch_t;
     counter: counter_t;
     data: data_t;
     authentic: boolean;
     tampered: boolean;
+    stale: boolean;
   end;
 
   entry_t: record
@@ -52,10 +68,13 @@ type
 
   ee_phase_t: enum { ee_idle, ee_reading, ee_holding, ee_writing };
 
+  -- repeat_pending marks a second write for one read still in flight
   ee_line_t: record
     phase: ee_phase_t;
     counter: counter_t;
     epoch: epoch_t;
+    repeat_pending: boolean;
+    stale: boolean;
   end;
 
   write_t: record
@@ -63,6 +82,8 @@ type
     line: line_t;
     counter: counter_t;
     epoch: epoch_t;
+    repeat: boolean;
+    stale: boolean;
   end;
 
   tagged_t: record
@@ -70,6 +91,8 @@ type
     discard: boolean;
     epoch: epoch_t;
     counter: counter_t;
+    repeat: boolean;
+    stale: boolean;
   end;
 
   mc_write_t: record
@@ -79,6 +102,13 @@ type
     epoch: epoch_t;
     counter: counter_t;
     data: data_t;
+    repeat: boolean;
+    stale: boolean;
+  end;
+
+  order_t: record
+    line: line_t;
+    waited: boolean;
   end;
 
   mc_return_t: record
@@ -105,6 +135,7 @@ type
     next: offset_t;
     fault: boolean;
     saw_tampered: boolean;
+    saw_stale: boolean;
   end;
 
   action_t: enum { action_wait, action_discard, action_store, action_wrap };
@@ -129,6 +160,8 @@ var
   -- engine
   table: array [region_t] of entry_t;
   write_in: write_t;
+  waiting: array [wait_index_t] of write_t;
+  waiting_count: wait_count_t;
   queue: array [queue_index_t] of tagged_t;
   queue_count: queue_count_t;
   refresh: refresh_t;
@@ -143,8 +176,8 @@ var
   -- neighbours have stopped issuing requests
   draining: boolean;
 
-  -- ee_wr order, for the done check
-  write_order: array [order_index_t] of line_t;
+  -- writes not yet done, in ee_wr order, for the done check
+  write_order: array [order_index_t] of order_t;
   write_order_count: order_count_t;
 
 -- lines 2 and 3 are only swept, so their counters stay at zero, and the line
@@ -313,22 +346,30 @@ begin
   return false;
 end;
 
-function write_in_flight(l: line_t): boolean;
+-- a write of the line, the repeated one or the other, anywhere in the engine
+function write_in_flight(l: line_t; repeat: boolean): boolean;
 begin
-  if ee_wr.valid & ee_wr.line = l then
+  if ee_wr.valid & ee_wr.line = l & ee_wr.repeat = repeat then
     return true;
   endif;
-  if write_in.valid & write_in.line = l then
+  if write_in.valid & write_in.line = l & write_in.repeat = repeat then
     return true;
   endif;
-  for i: queue_index_t do
-    if i < queue_count then
-      if queue[i].line = l then
+  for i: wait_index_t do
+    if i < waiting_count then
+      if waiting[i].line = l & waiting[i].repeat = repeat then
         return true;
       endif;
     endif;
   endfor;
-  return mc_wr.valid & !mc_wr.writeback & mc_wr.line = l;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].line = l & queue[i].repeat = repeat then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return mc_wr.valid & !mc_wr.writeback & mc_wr.line = l & mc_wr.repeat = repeat;
 end;
 
 function is_wrap(w: write_t; current: epoch_t): boolean;
@@ -363,10 +404,74 @@ begin
   return action_store;
 end;
 
+-- wait buffer
+function earlier_waiting(l: line_t; before: wait_count_t): boolean;
+begin
+  for i: wait_index_t do
+    if i < before then
+      if waiting[i].line = l then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function must_wait(w: write_t): boolean;
+begin
+  return write_action(w) = action_wait | earlier_waiting(w.line, waiting_count);
+end;
+
+function ready_to_retry(i: wait_index_t): boolean;
+begin
+  if i >= waiting_count then
+    return false;
+  endif;
+  return write_action(waiting[i]) != action_wait & !earlier_waiting(waiting[i].line, i);
+end;
+
+function oldest_ready(i: wait_index_t): boolean;
+begin
+  if !ready_to_retry(i) then
+    return false;
+  endif;
+  for j: wait_index_t do
+    if j < i & ready_to_retry(j) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function any_ready(): boolean;
+begin
+  for i: wait_index_t do
+    if ready_to_retry(i) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function waiting_wraps(): wait_count_t;
+var
+  count: wait_count_t;
+begin
+  count := 0;
+  for i: wait_index_t do
+    if i < waiting_count then
+      if is_wrap(waiting[i], line_epoch(waiting[i].line)) then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
 function idle(): boolean;
 begin
-  if refresh.active | sweep_request | ee_wr.valid | write_in.valid | queue_count > 0
-     | mc_wr.valid | mc_rd.valid then
+  if refresh.active | sweep_request | ee_wr.valid | write_in.valid | waiting_count > 0
+     | queue_count > 0 | mc_wr.valid | mc_rd.valid then
     return false;
   endif;
   for l: line_t do
@@ -408,10 +513,12 @@ begin
   endif;
 end;
 
-procedure push_tagged(l: line_t; discard: boolean; epoch: epoch_t; counter: counter_t);
+procedure push_tagged(w: write_t; discard: boolean; epoch: epoch_t; counter: counter_t);
 begin
-  queue[queue_count].line := l;
+  queue[queue_count].line := w.line;
   queue[queue_count].discard := discard;
+  queue[queue_count].repeat := w.repeat;
+  queue[queue_count].stale := w.stale;
   if discard then
     undefine queue[queue_count].epoch;
     undefine queue[queue_count].counter;
@@ -447,6 +554,7 @@ begin
   refresh.next := 0;
   refresh.fault := false;
   refresh.saw_tampered := false;
+  refresh.saw_stale := false;
   for l: line_t do
     if region_of(l) = r then
       sweep[l] := line_old;
@@ -462,21 +570,52 @@ begin
   undefine staged_data;
 end;
 
--- ee_wr_done pulse
-procedure report_done(l: line_t);
+-- ee_wr_done pulse, whose write is the oldest one of its line when the
+-- writes of one line keep their order
+procedure report_done(l: line_t; repeat: boolean);
+var
+  found: boolean;
+  index: order_index_t;
 begin
-  assert write_order_count > 0 & write_order[0] = l "ee_wr_done out of ee_wr order";
+  assert repeat | !ee[l].repeat_pending "writes of one line out of ee_wr order";
+  found := false;
   for i: order_index_t do
-    if i + 1 < write_order_count then
+    if !found & i < write_order_count then
+      if write_order[i].line = l then
+        found := true;
+        index := i;
+      endif;
+    endif;
+  endfor;
+  if !found then
+    error "ee_wr_done for no write of the line";
+  endif;
+  if !write_order[index].waited then
+    for i: order_index_t do
+      if i < index then
+        assert write_order[i].waited "ee_wr_done of writes that did not wait out of ee_wr order";
+      endif;
+    endfor;
+  endif;
+  for i: order_index_t do
+    if i >= index & i + 1 < write_order_count then
       write_order[i] := write_order[i + 1];
     endif;
   endfor;
   write_order_count := write_order_count - 1;
   undefine write_order[write_order_count];
-  if ee[l].phase != ee_writing then
-    error "ee_wr_done for a line the encryption engine is not writing";
+
+  if repeat then
+    if !ee[l].repeat_pending then
+      error "ee_wr_done for a repeated write not in flight";
+    endif;
+    ee[l].repeat_pending := false;
+  else
+    if ee[l].phase != ee_writing then
+      error "ee_wr_done for a line the encryption engine is not writing";
+    endif;
+    ee[l].phase := ee_idle;
   endif;
-  ee[l].phase := ee_idle;
 end;
 
 -- a new data version makes every other copy of the line older
@@ -516,6 +655,7 @@ begin
     memory[l].data := data_newest;
     memory[l].authentic := true;
     memory[l].tampered := false;
+    memory[l].stale := false;
     mc_demand[l] := false;
     mc_refresh[l] := false;
     undefine mc_demand_data[l];
@@ -523,6 +663,8 @@ begin
     ee[l].phase := ee_holding;
     ee[l].counter := 0;
     ee[l].epoch := 0;
+    ee[l].repeat_pending := false;
+    ee[l].stale := false;
   endfor;
   memory[LINE_LAST].counter := COUNTER_MAX;
   ee[LINE_LAST].counter := COUNTER_MAX;
@@ -539,6 +681,8 @@ begin
   ee_faulted := false;
   undefine write_in;
   write_in.valid := false;
+  undefine waiting;
+  waiting_count := 0;
   undefine queue;
   queue_count := 0;
   clear_refresh();
@@ -550,6 +694,42 @@ begin
   draining := false;
 end;
 
+-- a write that does not wait is tagged, discarded or starts a refresh
+procedure decide(w: write_t);
+var
+  l: line_t;
+  r: region_t;
+  current: epoch_t;
+begin
+  l := w.line;
+  r := region_of(l);
+  current := line_epoch(l);
+  assert !in_window(l) "write tagged for a line in the sweep window";
+  switch write_action(w)
+  case action_discard:
+    log_fault();
+    push_tagged(w, true, 0, 0);
+  case action_store:
+    if w.epoch = current then
+      push_tagged(w, false, current, w.counter + 1);
+    else
+      push_tagged(w, false, current, 1);
+    endif;
+    add_digest(l);
+  case action_wrap:
+    if r = 0 then
+      start_refresh(r, (l + 1) % REGION_LINES, REGION_LINES - 1);
+    else
+      start_refresh(r, LINE_LAST, 0);
+    endif;
+    refresh.sweep_sum := COUNTER_MAX;
+    sweep[l] := line_wrapping;
+    push_tagged(w, false, current + 1, 0);
+  else
+    error "waiting write tagged";
+  endswitch;
+end;
+
 startstate "cleared table, window initialized"
 begin
   restart();
@@ -559,7 +739,8 @@ end;
 ruleset l: line_t do
 
   rule "ee issues read"
-    !draining & (ee[l].phase = ee_idle | ee[l].phase = ee_holding) & ee_reads(l)
+    !draining & (ee[l].phase = ee_idle | ee[l].phase = ee_holding) & !ee[l].repeat_pending
+    & ee_reads(l)
   ==>
   begin
     assert !mc_demand[l] "second demand read of a line";
@@ -568,21 +749,47 @@ ruleset l: line_t do
     ee[l].phase := ee_reading;
     undefine ee[l].counter;
     undefine ee[l].epoch;
+    ee[l].stale := false;
   end;
 
   rule "ee issues write"
     !draining & ee[l].phase = ee_holding & !ee_wr.valid & ee_writes(l)
   ==>
   begin
-    assert !write_in_flight(l) "second write of a line in flight";
+    assert !write_in_flight(l, false) & (ee[l].repeat_pending | !write_in_flight(l, true))
+      "second write of a line in flight";
     ee_wr.valid := true;
     ee_wr.line := l;
     ee_wr.counter := ee[l].counter;
     ee_wr.epoch := ee[l].epoch;
+    ee_wr.repeat := false;
+    ee_wr.stale := ee[l].stale;
     ee[l].phase := ee_writing;
     undefine ee[l].counter;
     undefine ee[l].epoch;
-    write_order[write_order_count] := l;
+    ee[l].stale := false;
+    write_order[write_order_count].line := l;
+    write_order[write_order_count].waited := false;
+    write_order_count := write_order_count + 1;
+  end;
+
+  -- the first of two writes for one read, which keeps the line held
+  rule "ee writes line twice"
+    !draining & EE_REPEATS & !ee_faulted & ee[l].phase = ee_holding & !ee_wr.valid
+    & ee_reads(l)
+  ==>
+  begin
+    assert !write_in_flight(l, false) & !write_in_flight(l, true) "second write of a line in flight";
+    ee_wr.valid := true;
+    ee_wr.line := l;
+    ee_wr.counter := ee[l].counter;
+    ee_wr.epoch := ee[l].epoch;
+    ee_wr.repeat := true;
+    ee_wr.stale := ee[l].stale;
+    ee[l].repeat_pending := true;
+    ee_faulted := true;
+    write_order[write_order_count].line := l;
+    write_order[write_order_count].waited := false;
     write_order_count := write_order_count + 1;
   end;
 
@@ -623,48 +830,61 @@ begin
   ee_wr.valid := false;
 end;
 
-rule "engine tags write"
-  write_in.valid & queue_count < QUEUE_DEPTH & write_action(write_in) != action_wait
+-- a write is decided only while the wait buffer has room. A wrap is decided
+-- only after every waiting write that can go, so that the oldest waiting
+-- wrap starts the next refresh.
+rule "engine decides write"
+  write_in.valid & waiting_count < WAIT_DEPTH
+  & !(any_ready() & write_action(write_in) = action_wrap)
+  & (must_wait(write_in) | queue_count < QUEUE_DEPTH)
 ==>
 var
-  l: line_t;
-  r: region_t;
-  current: epoch_t;
+  index: order_index_t;
 begin
-  l := write_in.line;
-  r := region_of(l);
-  current := line_epoch(l);
-  assert !in_window(l) "write tagged for a line in the sweep window";
-  switch write_action(write_in)
-  case action_discard:
-    log_fault();
-    push_tagged(l, true, 0, 0);
-  case action_store:
-    if write_in.epoch = current then
-      push_tagged(l, false, current, write_in.counter + 1);
-    else
-      push_tagged(l, false, current, 1);
+  if must_wait(write_in) then
+    cover !EE_REPEATS | write_action(write_in) != action_wait
+      "write of a line behind its waiting write";
+    index := write_order_count - 1;
+    if ee_wr.valid then
+      index := index - 1;
     endif;
-    add_digest(l);
-  case action_wrap:
-    if table[r].epoch = EPOCH_LAST then
+    assert write_order[index].line = write_in.line "write order lost";
+    write_order[index].waited := true;
+    waiting[waiting_count] := write_in;
+    waiting_count := waiting_count + 1;
+  else
+    cover waiting_count > 0 "write passes a waiting write";
+    if write_action(write_in) = action_wrap & table[region_of(write_in.line)].epoch = EPOCH_LAST then
       restart();
       return;
     endif;
-    if r = 0 then
-      start_refresh(r, (l + 1) % REGION_LINES, REGION_LINES - 1);
-    else
-      start_refresh(r, LINE_LAST, 0);
-    endif;
-    refresh.sweep_sum := COUNTER_MAX;
-    sweep[l] := line_wrapping;
-    push_tagged(l, false, current + 1, 0);
-  else
-    error "waiting write tagged";
-  endswitch;
+    decide(write_in);
+  endif;
   undefine write_in;
   write_in.valid := false;
 end;
+
+ruleset i: wait_index_t do
+  rule "engine retries waiting write"
+    oldest_ready(i) & queue_count < QUEUE_DEPTH
+  ==>
+  begin
+    cover write_action(waiting[i]) != action_wrap | waiting_count > 1
+      "waiting wrap starts a refresh while another write waits";
+    if write_action(waiting[i]) = action_wrap & table[region_of(waiting[i].line)].epoch = EPOCH_LAST then
+      restart();
+      return;
+    endif;
+    decide(waiting[i]);
+    for j: wait_index_t do
+      if j >= i & j + 1 < waiting_count then
+        waiting[j] := waiting[j + 1];
+      endif;
+    endfor;
+    waiting_count := waiting_count - 1;
+    undefine waiting[waiting_count];
+  end;
+endruleset;
 
 -- a discarded write reports done only when every earlier write has been
 -- accepted by the controller, to keep ee_wr_done in ee_wr order
@@ -672,7 +892,7 @@ rule "write queue retires discard"
   queue_count > 0 & queue[0].discard & !(mc_wr.valid & !mc_wr.writeback)
 ==>
 begin
-  report_done(queue[0].line);
+  report_done(queue[0].line, queue[0].repeat);
   pop_tagged();
   check_digests();
 end;
@@ -687,6 +907,8 @@ begin
   mc_wr.epoch := queue[0].epoch;
   mc_wr.counter := queue[0].counter;
   mc_wr.data := data_newest;
+  mc_wr.repeat := queue[0].repeat;
+  mc_wr.stale := queue[0].stale;
   pop_tagged();
 end;
 
@@ -698,9 +920,9 @@ begin
   sweep_request := true;
 end;
 
--- a wrapping write that waited for the last refresh starts its own first
+-- a waiting write, or a wrap taken in the same step, goes first
 rule "sweep starts"
-  sweep_request & !refresh.active
+  sweep_request & !refresh.active & waiting_count = 0
   & !(write_in.valid & write_action(write_in) = action_wrap)
 ==>
 begin
@@ -741,6 +963,8 @@ ruleset l: line_t do
     mc_wr.epoch := refresh.epoch + 1;
     mc_wr.counter := 0;
     mc_wr.data := staged_data[l];
+    mc_wr.repeat := false;
+    mc_wr.stale := false;
   end;
 endruleset;
 
@@ -758,6 +982,8 @@ begin
   cover !ATTACKS | refresh.sweep_sum != refresh.old_digest & attack = attack_replayed
     "digest fault after a replay";
   assert !refresh.saw_tampered | refresh.fault | ee_faulted "tampered line swept without a fault";
+  assert !STALE_WRITES_CHECKED | !refresh.saw_stale | refresh.fault | ee_faulted
+    "write made from a rolled-back read passed a sweep";
   if refresh.fault then
     restart();
     return;
@@ -765,6 +991,7 @@ begin
   table[r].epoch := refresh.epoch + 1;
   table[r].digest := refresh.new_digest;
   clear_refresh();
+  cover !OTHER_REGION | waiting_wraps() > 1 "two waiting wraps at a refresh end";
   check_digests();
 end;
 
@@ -783,6 +1010,9 @@ begin
   endif;
   if mc_rd.stored.tampered then
     refresh.saw_tampered := true;
+  endif;
+  if mc_rd.stored.stale then
+    refresh.saw_stale := true;
   endif;
   if mc_rd.stored.authentic & mc_rd.stored.epoch = refresh.epoch then
     refresh.sweep_sum := (refresh.sweep_sum + mc_rd.stored.counter) % DIGEST_MODULUS;
@@ -827,6 +1057,7 @@ begin
   ee[l].phase := ee_holding;
   ee[l].counter := mc_rd.stored.counter;
   ee[l].epoch := epoch;
+  ee[l].stale := ok & (mc_rd.stored.data != data_newest | mc_rd.stored.stale);
   undefine mc_rd;
   mc_rd.valid := false;
 end;
@@ -874,6 +1105,7 @@ begin
   memory[l].data := mc_wr.data;
   memory[l].authentic := true;
   memory[l].tampered := false;
+  memory[l].stale := mc_wr.stale;
   if mc_wr.writeback then
     if !in_refresh(l) then
       error "write-back outside a refresh";
@@ -890,7 +1122,7 @@ begin
         sweep[l] := line_new;
       endif;
     endif;
-    report_done(l);
+    report_done(l, mc_wr.repeat);
   endif;
   undefine mc_wr;
   mc_wr.valid := false;
@@ -902,7 +1134,8 @@ end;
 -- the record under the previous epoch
 ruleset l: line_t do
   rule "attacker rolls back last write"
-    !draining & ATTACKS & attack_target(l) & attack = attack_none & memory[l].counter > 0
+    !draining & ATTACKS & attack_target(l) & attack = attack_none
+    & (WINDOW_ATTACKS | !in_window(l)) & memory[l].counter > 0
   ==>
   begin
     attack := attack_replayed;
@@ -913,7 +1146,8 @@ ruleset l: line_t do
   end;
 
   rule "attacker replays previous epoch"
-    !draining & ATTACKS & attack_target(l) & attack = attack_none & memory[l].epoch > 0
+    !draining & ATTACKS & attack_target(l) & attack = attack_none
+    & (WINDOW_ATTACKS | !in_window(l)) & memory[l].epoch > 0
   ==>
   begin
     attack := attack_replayed;
@@ -927,6 +1161,7 @@ endruleset;
 ruleset l: line_t do
   rule "attacker forges line"
     !draining & ATTACKS & attack_target(l) & attack = attack_none
+    & (WINDOW_ATTACKS | !in_window(l))
   ==>
   begin
     attack := attack_forged;
@@ -976,3 +1211,9 @@ cover "failed line waits for the line before it"
 
 cover "newer epoch discarded"
   EE_FAULTS -> (write_in.valid & write_action(write_in) = action_discard);
+
+cover "write waits for a full wait buffer"
+  (EE_LINES > 1 | EE_REPEATS) -> (write_in.valid & waiting_count = WAIT_DEPTH);
+
+cover "rolled-back read of a window line"
+  ATTACKS -> (exists l: line_t do ee[l].stale & in_window(l) endexists);
