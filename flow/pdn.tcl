@@ -19,7 +19,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set mesh_pitch 25.0
 set bump_start 25.0
-set mesh_width 1.6
+# M8 and M9 take straps of 2 um at most. At 1.6 um, the wait buffer's cells
+# in the northeast drew VSS 3.24% down at 1.25 times full load there.
+set mesh_width 2.0
 set pair_half 4.0
 set mesh_x_offset [expr {$bump_start - ([$core xMin] - [$die xMin]) / double($dbu) - $pair_half}]
 set mesh_y_offset [expr {$bump_start - ([$core yMin] - [$die yMin]) / double($dbu) - $pair_half}]

@@ -1,7 +1,10 @@
 source [file dirname [info script]]/read_design.tcl
 
+# The outline was sized at RTL freeze for the first scan netlist at 53% and
+# stays fixed after it, so a later netlist is reported against that figure
+# and the core must be the frozen one, 240.840 x 160.920 um.
 set target 53.0
-set tolerance 0.5
+set frozen_core 38755.97
 
 # instance names of the synthesized netlist, which the scan swap keeps
 proc netlist_names {path} {
@@ -77,15 +80,14 @@ puts [format "utilization: %s %.1f%% (%.0f um2 of cells, %.0f um2 of taps apart)
 # flop already its scan twin, is what the outline was sized for.
 if {$::env(UTIL_NETLIST) ne ""} {
   set scan_pct [percent [expr {[dict get $layout named] + $macros}] $core]
-  puts [format "utilization: first scan netlist %.1f%% (%.0f um2 of cells in %d of the netlist's %d instances), target %.0f%%" \
+  puts [format "utilization: first scan netlist %.1f%% (%.0f um2 of cells in %d of the netlist's %d instances), %.0f%% at freeze" \
     $scan_pct [dict get $layout named] [dict get $layout found] [dict size $names] $target]
   if {[dict get $layout found] < 0.98 * [dict size $names]} {
     check_fault "only [dict get $layout found] of the netlist's [dict size $names] instances are in the layout"
   }
-  if {abs($scan_pct - $target) > $tolerance} {
-    check_fault [format "the first scan netlist fills %.1f%% of the core, not %.0f%% (within %.1f)" \
-      $scan_pct $target $tolerance]
-  }
+}
+if {abs($core - $frozen_core) > 1.0} {
+  check_fault [format "the core is %.0f um2, not the frozen outline's %.0f um2" $core $frozen_core]
 }
 
 if {$check_faults} {
