@@ -45,16 +45,32 @@ must wait, or that finds an earlier write of its line in the wait buffer, is
 put into the wait buffer, and the write behind it is decided next. While the
 buffer is full the input register holds its write undecided, so ``ee_wr``
 stops. A waiting write is tried again once it would no longer wait and no
-earlier write of its line waits, the oldest such write first. A wrap in the
-input register is decided only after every waiting write that can go, so that
-the oldest waiting wrap starts the next refresh. Other writes are decided in
-either order against the retries. A tagged write, or a marker for a discarded
+earlier write of its line waits, the oldest such write first. When a refresh
+ends, the input register decides nothing until every waiting write that can
+go has gone, so the oldest waiting wrap starts the next refresh and the
+others wait again. At other times the input register and the retries are
+taken in either order. A tagged write, or a marker for a discarded
 one, passes through a queue of one entry to the ``mc_wr`` register, which
 demand writes and write-backs share. The sequencer
 keeps two lines in flight, requests them in sweep order, writes back in sweep
 order, holds the old and new digests and the sweep sum, and ends the refresh
 when every line of the region is new. A demand return is checked and handed to
 the encryption engine in one step.
+
+The window compare is made in the same step. A demand return of a staged line
+is compared with the counter that the line's refresh return carried. A demand
+return of a requested line whose refresh return has not yet arrived leaves its
+counter with the line, and the refresh return is compared with it. A further
+demand return of that line before the refresh return is compared with the
+held counter, which is the same test, since a difference between two such
+returns means that one of them differs from the refresh return. A difference
+marks the refresh, and a marked refresh ends with a fault of kind 3 whatever
+the sweep sum. The record is abstract in the model (an epoch, a counter and a
+data version), and the compare takes the counter alone, as the specification
+states. Under rules 3 and 4 the engine tags no two records of a line with one
+counter in one epoch, so the counter names the record. The wrapping line is never in the window and is not
+compared. A failed line is not compared either, because its refresh already
+ends with a fault.
 
 The attacker acts once in a run. It may roll a line back to its record before
 the last write (counter one lower, older data), replay the line's record
@@ -88,7 +104,7 @@ the present epoch passes its check and one of an earlier epoch fails it. In
 Two entries are the fewest at which two wraps can wait at the end of a
 refresh and at which the buffer fills with the encryption engine's three
 lines, so that the stall behind a full buffer stays reachable. The model
-runs in six configurations, which differ only in constants that the Makefile
+runs in seven configurations, which differ only in constants that the Makefile
 sets.
 
 .. list-table::
@@ -113,11 +129,16 @@ sets.
      - on line 0 or 1
      - no error
    * - ``messages_outside``
-     - reads and writes line 0, writes line 4 once, stale-write check on
+     - reads and writes line 0, writes line 4 once, stale-write and
+       window-read checks on
      - on line 0 or 1, outside the sweep window
      - no error
    * - ``messages_window``
      - as in ``messages_outside``
+     - on line 0 or 1, at any time
+     - no error
+   * - ``messages_window_no_compare``
+     - as in ``messages_outside``, without the window compare and its check
      - on line 0 or 1, at any time
      - stale write passes a sweep
    * - ``messages_deadlock``
@@ -154,11 +175,19 @@ The checks are made in the steps where the state they need changes.
    * - refresh outcome
      - A refresh that read a record the attacker had changed ends with a line
        or digest fault. No fault is logged without an attack or a corrupted
-       epoch.
+       epoch, so the window compare marks no honest refresh.
    * - stale write
-     - In ``messages_outside`` and ``messages_window``, a refresh that read a
-       record written from a rolled-back read (one that passed its check with
-       older data) ends with a fault.
+     - In ``messages_outside``, ``messages_window`` and
+       ``messages_window_no_compare``, a refresh that read a record written
+       from a rolled-back read (one that passed its check with older data)
+       ends with a fault. Sweeps can be requested at any time, so a stale
+       write that its own refresh does not catch is swept later.
+   * - window read
+     - In ``messages_outside`` and ``messages_window``, a refresh in whose
+       window a demand read passed its check with a rolled-back record, or
+       one written from such a read, ends with a fault of kind 3. The read is
+       found whether or not a write is made from it, so a write made from it
+       is found by the end of the refresh in whose window the read came.
    * - deadlock
      - Rumur's deadlock check. At any point the neighbours may stop issuing
        requests while they go on answering, and every such drain must reach
@@ -172,8 +201,16 @@ The checks are made in the steps where the state they need changes.
        reads of the wrapping line, replays and forgeries, and for the wait
        buffer a write that passes a waiting one, a write behind a waiting
        write of its line that would otherwise go, a write held by a full
-       buffer, two waiting wraps at a refresh end and a waiting wrap that
-       starts a refresh while another write waits. A case that a
+       buffer, two waiting wraps at a refresh end, a waiting wrap that
+       starts a refresh while another write waits, a window write that goes
+       ahead of an older waiting wrap, and a write held in the input register
+       for the retries at a refresh end. For the window compare it holds
+       demand reads of a window line accepted by the controller before and
+       after the line's refresh request, demand returns before and after the
+       refresh return, two demand returns before it, a demand return of a
+       staged line while its write-back waits on ``mc_wr`` (the order of a
+       return and a write-back accepted at one edge), and, with a window
+       attacker, a refresh found by the compare alone. A case that a
        configuration cannot reach is not required in it.
 
 A drain that went round in a cycle would escape the deadlock check, but while
@@ -192,7 +229,21 @@ register and the read queue are folded into the check, addresses outside the
 window, the register ring, commits and resets are absent, and refresh returns
 are matched by line rather than by staging slot. An exhausted epoch, and a
 refresh that logs a fault, restart the model from a cleared table, as software
-does with a new key, so nothing after them is explored.
+does with a new key, so nothing after them is explored. Fault kinds are not
+recorded, except that the window-read check tells a digest fault from the
+others.
+
+The window compare is modelled as a step, so a demand return and a write-back
+accepted at one edge appear as the return followed by the acceptance, and
+the release of the staging slot at that edge is not modelled. The controller
+reads a refresh request when it is presented, so the span between
+``mc_rf_valid`` and the controller's acceptance, in which the line is already
+in the window, is not modelled either. A demand read of the wrapping line
+before its write is accepted is not reachable, since the encryption engine
+has one read of a line outstanding and writes only from a returned read. The
+rule that the wrapping line is not compared is therefore checked only after
+its write has been accepted (by hand, see below). The order that the refresh-end retries impose on writes that are not
+wraps is a guard in the model, and no property watches it.
 
 Pipeline model
 --------------
@@ -256,7 +307,7 @@ Results
 -------
 
 Measured with ``make -C model/murphi`` on the project machine while other jobs
-ran. The whole target took about eight minutes, compilation included.
+ran. The whole target took 8 minutes 12 seconds, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -267,57 +318,68 @@ ran. The whole target took about eight minutes, compilation included.
      - time
      - verdict
    * - ``messages``
-     - 20,802,456
-     - 79,000,546
+     - 22,455,844
+     - 84,962,573
      - 104 s
      - no error
    * - ``messages_repeat``
-     - 1,651,196
-     - 5,627,165
+     - 1,673,152
+     - 5,694,480
      - 7 s
      - no error
    * - ``messages_attack``
-     - 32,089,140
-     - 119,289,461
-     - 165 s
+     - 34,427,516
+     - 127,599,435
+     - 171 s
      - no error
    * - ``messages_outside``
-     - 3,709,114
-     - 12,810,700
-     - 18 s
+     - 4,604,566
+     - 15,783,785
+     - 21 s
      - no error
    * - ``messages_window``
+     - 5,486,566
+     - 18,831,799
+     - 24 s
+     - no error
+   * - ``messages_window_no_compare``
      - 2,498,350
-     - 8,521,223
-     - 44 s
+     - 8,520,844
+     - 44 s (one thread)
      - stale write passes a sweep, as expected
    * - ``messages_deadlock``
-     - 316,382
-     - 1,117,438
-     - 4 s
+     - 383,863
+     - 1,339,588
+     - 4 s (one thread)
      - deadlock, as expected
    * - ``pipeline``
      - 16,641,666
      - 46,448,338
-     - 49 s
+     - 48 s
      - no error
    * - ``pipeline_early``
      - 11,479,286
      - 32,049,320
-     - 33 s
+     - 32 s
      - no error
    * - ``pipeline_no_forwarding``
      - 16,095
      - 34,252
-     - under 1 s
+     - under 1 s (one thread)
      - lost increment, as expected
 
+The trace of ``messages_window_no_compare`` is the 60-step trace that
+``messages_window`` showed before the window compare was added, step for step.
+The longest run, ``messages_attack``, used 171 s of the 300 s limit.
+
 Each check was also seen to fail once on a design with one rule taken out.
-These runs were made by hand and are not part of ``make model``. The last two
-rows were run on the model with the wait buffer (``messages_repeat`` and
-``messages_attack`` with the rule taken out, one thread), the others on the
-model before it. The stale-write check fails in ``messages_window`` and passes
-in ``messages_outside`` within ``make model``.
+These runs were made by hand and are not part of ``make model``. The rows
+from "a write waits behind an earlier waiting write" on were run on the model
+with the wait buffer (``messages_repeat``, ``messages_attack`` or
+``messages_window`` with the rule taken out, one thread), the others on the
+model before it. The last four rows were run on the model with the window
+compare. The stale-write check fails in ``messages_window_no_compare`` within
+``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +410,19 @@ in ``messages_outside`` within ``make model``.
    * - a discard waits for the earlier write in the ``mc_wr`` register
      - done pulses of writes that did not wait out of ``ee_wr`` order
        (9,518 states)
+   * - the window compare (``messages_window`` with ``WINDOW_COMPARE``
+       false)
+     - a rolled-back read in the sweep window passed without a digest fault
+       (389,303 states, 32 steps)
+   * - the compare at a refresh return that follows a demand return
+     - a rolled-back read in the sweep window passed without a digest fault
+       (443,382 states, 32 steps)
+   * - the wrapping line is not compared (compared once new, with its record
+       before the wrap, in ``messages_repeat``)
+     - fault logged without an attack (573,343 states)
+   * - the input register waits for the retries at a refresh end
+       (``messages_repeat``)
+     - wrap decided while a waiting write could go (111,207 states, 29 steps)
 
 Findings
 --------
@@ -360,27 +435,49 @@ into the tagged write queue, and the marker gives its pulse only when it
 reaches the head and no demand write waits in the ``mc_wr`` register. The RTL
 must keep the same order (case 2).
 
-**A write made from a rollback inside the sweep window is never detected.**
-When the attacker replays a line's earlier record after the sequencer has read
-the line and before the controller accepts its write-back, a demand read
-accepted in that span passes its check under E and returns the old data and
-counter. A write that the encryption engine makes from that read is decided
-once the line is new, as a new-line write with an older epoch, and is stored
-with counter 1 under E + 1. The new digest counts it once, so this refresh and
-every later one pass, and the write built on the old data stays in memory
-(``messages_window``, 60 steps, case 14). The same read and write outside the
-window store counter c + 1 against a digest that already counts the rolled-back
-write, and the next sweep logs a fault of kind 3. ``messages_outside``, in
-which the attacker never touches a window line, passes the same check. The
-window therefore gives the attacker more than a transient swap. The Interface
-specification, section Refresh, states that a copy put in inside the window is
-undone by the write-back, which holds for the line but not for a write made
-from the copy. It also states that a rollback is detected exactly when the
-older copy is in memory at the sweep's read, while a write from a rolled-back
-read outside the window is detected although the older copy is gone by then
-(case 3). A compare of a window line's demand return with its staged copy, or
-with its refresh return when that comes later, would close the case and is not
-modelled.
+**A write made from a rollback inside the sweep window is detected only by
+the window compare.** When the attacker replays a line's earlier record after
+the sequencer has read the line and before the controller accepts its
+write-back, a demand read accepted in that span passes its check under E and
+returns the old data and counter. A write that the encryption engine makes
+from that read is decided once the line is new, as a new-line write with an
+older epoch, and is stored with counter 1 under E + 1. The new digest counts
+it once, so without the compare this refresh and every later one pass, and
+the write built on the old data stays in memory
+(``messages_window_no_compare``, 60 steps, case 14). The same read and write
+outside the window store counter c + 1 against a digest that already counts
+the rolled-back write, and the next sweep logs a fault of kind 3. With the
+window compare of the Interface specification, section Refresh, the demand
+return's counter differs from the staged copy's, the refresh is marked and
+ends with a fault of kind 3, and ``messages_window`` passes both the
+stale-write and the window-read checks. The shortest trace without the
+compare that breaks the window-read check (32 steps) needs no write at all:
+the rolled-back read alone passes a refresh that logs nothing (case 9). When
+the demand return comes ahead of the refresh return, only the compare at the
+refresh return finds it (32 steps, case 22).
+
+**The refresh-end rule of the model was looser than the specification's.**
+The model held only a wrap in the input register while a waiting write could
+go. The Interface specification, section Refresh, holds the next write of
+the queue, whatever it is, until every write that waited for the ended
+refresh has been tried. The model now holds any write in the input register
+until no waiting write can go after a refresh end, and checks the old hold as
+an assertion, which fails at once without the new one. The two rules differ
+only in the order of a write that is not a wrap against the retries, which no
+integrity property depends on. A window write whose line became new still
+goes ahead of an older waiting wrap while the refresh runs, since the wrap
+cannot be tried until the refresh ends (case 23).
+
+**The message model never reads the wrapping line before its write is
+accepted.** Its encryption engine has one read of a line outstanding at a
+time and writes only from a returned read, so no demand read of w is checked
+while w is still wrapping. Rules 3 and 4 of Rules for the neighbours allow a
+second read of w issued before the wrapping write, which rule 1 returns
+before the write is accepted, so the design can see that read and must
+neither compare it nor check it under E + 1 (case 5). In the model, a
+compare of w once its write has been accepted gives a false fault in an
+honest run (hand run above). The reference model's whole-region self-test
+reads w in both states and ends its refresh without a fault.
 
 **A read that waits for a write still deadlocks the engine.** With an
 encryption engine that holds ``ee_rd_ready`` low while one of its writes waits
@@ -442,24 +539,29 @@ specification.
 3. The wrapping line is outside the sweep window and occupies no staging slot.
 4. A sweep request is held while a refresh runs or any write waits, so every
    waiting wrap starts its refresh first.
-5. A wrap taken on ``ee_wr`` is not decided while a waiting write could go,
-   because a wrap decided in the step after a refresh ends would otherwise
-   start the next refresh ahead of an older waiting wrap. The RTL needs the
-   same hold between its modify stage and its retries.
+5. After a refresh end, no write in the input register is decided while a
+   waiting write could go, because a wrap decided in the step after a refresh
+   ends would otherwise start the next refresh ahead of an older waiting
+   wrap. The RTL needs the same hold between its modify stage and its
+   retries.
 6. A write that finds the wait buffer full is held undecided even when it
    would not wait, as the Interface specification states.
 7. The message model restarts from a cleared table at an exhausted epoch, as
    a new key and a cleared table are then required, so the engine's handling
    of later writes to that region is not checked.
+8. Of two demand returns of a window line that come before its refresh
+   return, the first one's counter is held and the second is compared with
+   it, which marks the refresh exactly when comparing both with the refresh
+   return would.
 
 Cases for the testbench
 -----------------------
 
 Region A has lines A0 to A3 and region B has line B0. E is region A's epoch
 before the refresh. Each encryption-engine write uses the counter and epoch of
-its last read of the line. Cases 1 to 9 and 14 to 21 come from the message
-model and cases 10 to 13 from the pipeline model. Cases 1, 14, 15 and 21 follow
-counterexamples. Case 1 is the earlier form of the deadlock, whose write on
+its last read of the line. Cases 1 to 9 and 14 to 23 come from the message
+model and cases 10 to 13 from the pipeline model. Cases 1, 9, 14, 15, 21, 22
+and 23 follow counterexamples. Case 1 is the earlier form of the deadlock, whose write on
 ``ee_wr`` the wait buffer now takes.
 
 1. **Write waits while a verified read is held.** Read A0, and have the
@@ -485,7 +587,10 @@ counterexamples. Case 1 is the earlier form of the deadlock, whose write on
    write, then read it and write it once more, which wraps. While the sweep of
    A1 to A3 runs and after the controller has accepted the wrapping write,
    read A0. Expected: status ok,
-   counter 0, epoch E + 1.
+   counter 0, epoch E + 1. Repeat with a second read of A0 issued before the
+   wrapping write and returned after the refresh has started and before the
+   controller accepts the write. Expected:
+   status ok, counter 255, epoch E, and no fault at the end of the refresh.
 6. **Sweep over a pending write.** Write A0 and hold ``mc_wr_ready`` low.
    Request a sweep. Expected: no ``mc_rf`` request for A0 until the write is
    accepted, and a later read of A0 returns the written data with status ok,
@@ -500,8 +605,9 @@ counterexamples. Case 1 is the earlier form of the deadlock, whose write on
 9. **Rollback inside the sweep window.** Write A0 once. Request a sweep, let
    the sequencer read A0 and hold its write-back. Put A0's record from before
    the write back into memory, read A0, return the read, then accept the
-   write-back. Expected, as the protocol stands: status ok with the older data
-   under E, and no fault in this refresh or the next.
+   write-back. Expected: status ok with the older data, counter 0 and epoch E,
+   and a fault of kind 3 with A0's region address at the end of the refresh.
+   Repeat with an honest read of A0 in the same place (no fault).
 10. **Two writes of one region in adjacent slots.** Two demand writes of
     region R granted one cycle apart, on the two phases. Expected: the digest
     rises by two.
@@ -517,11 +623,11 @@ counterexamples. Case 1 is the earlier form of the deadlock, whose write on
 
 14. **Write from a rollback inside the window.** As case 9, and then write A0
     with the counter and epoch that the rolled-back read returned (0, E),
-    before or after the write-back is accepted. Let the refresh end and
-    request a second sweep of region A. Expected, as the protocol stands: A0
-    is stored with counter 1 under E + 1, and neither refresh logs a fault.
-    A design that compares window returns with the staged copy must instead
-    log a fault.
+    before or after the write-back is accepted. Expected: the write waits
+    until A0 is new and is stored with counter 1 under E + 1, and the refresh
+    ends with a fault of kind 3 at the end of the refresh, whatever the sweep
+    sum. Without the window compare neither this refresh nor a second sweep
+    of region A logs a fault.
 15. **Full wait buffer and a held read.** Read B0 and have the controller hold
     the return. Request a sweep of region A, let the sequencer request every
     line and hold the refresh returns. Write four lines of region A (they
@@ -562,6 +668,25 @@ counterexamples. Case 1 is the earlier form of the deadlock, whose write on
     waits for the demand return of A0. Expected: the encryption engine takes
     ``ee_rd`` for A0 while ``ee_wr`` is stopped, the write-back and the
     writes are accepted, and the done pulses come in ``ee_wr`` order.
+22. **Rollback read ahead of the refresh return.** Write A0 twice (counter 1,
+    then 2). Request a sweep and let the controller accept the refresh
+    request of A0 and hold its return. Put A0's record from after the first
+    write into memory, read A0 and return the read, then return the refresh
+    read with the record that the controller read at the request. Expected:
+    the demand read passes under E with counter 1, and the refresh ends with
+    a fault of kind 3.
+    Repeat with honest records, with the demand read accepted by the
+    controller before the refresh request and after it, and with two demand
+    reads of A0 before the refresh return (no fault in any of them).
+23. **Window write ahead of an older waiting wrap.** During a sweep of region
+    A, write B0 as a wrap (it waits), then write window line A1 (it waits,
+    after B0 in the buffer). Let A1's write-back be accepted while the sweep
+    goes on. Expected: A1's write is stored with counter 1 under E + 1 and
+    reported before B0's wrap, which starts the refresh of B only when the
+    refresh of A ends. Repeat with A1 the last line of the sweep, where the
+    two may go in either order with the same outcome. Repeat with a write of
+    A2 on ``ee_wr`` as the refresh ends. Expected: B0's wrap starts the
+    refresh of B before A2's write is decided.
 
 Running the models
 ------------------

@@ -146,6 +146,7 @@ class StagedLine:
         self.ecc = None
         self.passed = None
         self.writeback_ecc = None
+        self.demand_counter = None
 
 
 class RefreshState:
@@ -160,6 +161,7 @@ class RefreshState:
         self.requested = 0
         self.new_count = 0
         self.staged = {}
+        self.marked = False
         if wrapping_offset is None:
             self.first = 0
             self.sweep_sum = 0
@@ -332,10 +334,29 @@ class Engine:
             return VerifiedRead(data, 0, 0, STATUS_OUTSIDE)
         counter, stored_tag = split_ecc(ecc)
         epoch = self.expected_epoch(addr)
+        self._window_compare(addr, counter)
         if stored_tag == self._tag(addr, data, counter, epoch):
             return VerifiedRead(data, counter, epoch, STATUS_OK)
         self._log_fault(FAULT_READ, addr)
         return VerifiedRead(0, counter, epoch, STATUS_MISMATCH)
+
+    # a demand return of a window line is compared with the line's staged
+    # copy, or held for its refresh return, and a difference marks the refresh
+    def _window_compare(self, addr, counter):
+        refresh = self.refresh
+        region, offset = self.locate(addr)
+        if refresh is None or refresh.region != region or refresh.line_state(offset) != WINDOW:
+            return
+        line = refresh.staged[refresh.index_of(offset) % STAGING_SLOTS]
+        if line.returned:
+            staged_counter = split_ecc(line.ecc)[0]
+        elif line.demand_counter is None:
+            line.demand_counter = counter
+            return
+        else:
+            staged_counter = line.demand_counter
+        if counter != staged_counter:
+            refresh.marked = True
 
     # demand writes
     def write(self, addr, data, ctr, epoch):
@@ -462,6 +483,8 @@ class Engine:
         line.returned = True
         line.data = data
         line.ecc = ecc
+        if line.demand_counter is not None and line.demand_counter != split_ecc(ecc)[0]:
+            self.refresh.marked = True
 
     def check_line(self):
         refresh = self.refresh
@@ -509,7 +532,7 @@ class Engine:
 
     def _end_refresh(self):
         refresh = self.refresh
-        if refresh.sweep_sum != refresh.old_digest:
+        if refresh.sweep_sum != refresh.old_digest or refresh.marked:
             self._log_fault(FAULT_DIGEST, self.region_address(refresh.region))
         self._set_entry(refresh.region, refresh.epoch + 1, refresh.new_digest)
         self.refresh = None
@@ -1235,6 +1258,74 @@ def scenario_hidden_rollback(check):
     check.expect(bench.read(forged).status == STATUS_MISMATCH, "failed line keeps failing under E + 1")
 
 
+def scenario_window_compare(check):
+    bench = Bench()
+    engine = bench.engine
+
+    # honest reads of a window line, before and after its refresh return
+    region = 64
+    addr = bench.address(region, 6)
+    bench.initialize(region, range(SHORT_SWEEP))
+    bench.update(addr, 1)
+    engine.request_sweep(region)
+    requests = bench.request_all()
+    check.expect(bench.read(addr) == VerifiedRead(line_data(addr, 1), 2, 0, STATUS_OK),
+                 "window read ahead of its refresh return")
+    check.expect(bench.read(addr).status == STATUS_OK, "second window read ahead of its refresh return")
+    bench.return_lines(requests)
+    check.expect(bench.read(addr).status == STATUS_OK, "window read of a returned line")
+    bench.check_all()
+    check.expect(bench.read(addr).status == STATUS_OK, "window read of a staged line")
+    bench.write(addr, 2)
+    bench.write_back()
+    bench.deliver()
+    check.expect(engine.refresh is None and engine.fault_count == 0, "honest window reads mark nothing")
+    check.expect(engine.entry(region) == (1, 1), "window write counted under E + 1")
+
+    # rollback after the sweep read the line, then a write from the rolled-back read
+    region = 66
+    addr = bench.address(region, 6)
+    bench.initialize(region, range(SHORT_SWEEP))
+    older = bench.memory[addr]
+    bench.update(addr, 1)
+    engine.request_sweep(region)
+    bench.return_lines(bench.request_all())
+    bench.check_all()
+    bench.memory[addr] = older
+    check.expect(bench.read(addr) == VerifiedRead(line_data(addr), 1, 0, STATUS_OK),
+                 "rolled-back window read passes under E")
+    check.expect(bench.write(addr, 2).action == WAITS, "write from it waits for the line")
+    bench.write_back()
+    released = engine.accept_write()
+    bench.store(released)
+    check.expect(split_ecc(released.ecc)[0] == 1, "write stored with counter 1 under E + 1")
+    check.expect(engine.refresh is None, "refresh ends")
+    check.expect((engine.fault_count, engine.fault_kind, engine.fault_addr)
+                 == (1, FAULT_DIGEST, bench.address(region, 0)), "fault of kind 3 at the refresh end")
+    check.expect(engine.entry(region) == (1, 1), "entry moves on")
+
+    # rollback read ahead of the refresh return, which carries the copy read at the request
+    engine.fault_clear()
+    region = 68
+    addr = bench.address(region, 6)
+    bench.initialize(region, range(SHORT_SWEEP))
+    older = bench.memory[addr]
+    bench.update(addr, 1)
+    engine.request_sweep(region)
+    requests = bench.request_all()
+    current = bench.memory[addr]
+    bench.memory[addr] = older
+    check.expect(bench.read(addr).status == STATUS_OK, "rolled-back read ahead of the refresh return")
+    bench.memory[addr] = current
+    bench.return_lines(requests)
+    bench.check_all()
+    bench.write(addr, 2)
+    bench.write_back()
+    bench.deliver()
+    check.expect(engine.refresh is None and (engine.fault_count, engine.fault_kind) == (1, FAULT_DIGEST),
+                 "refresh return differs from the held counter, fault of kind 3")
+
+
 def scenario_replay(check):
     bench = Bench()
     engine = bench.engine
@@ -1516,6 +1607,7 @@ SCENARIOS = [
     scenario_same_line_order,
     scenario_waiting_wraps,
     scenario_hidden_rollback,
+    scenario_window_compare,
     scenario_replay,
     scenario_forgery,
     scenario_refresh_protocol,

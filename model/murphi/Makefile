@@ -7,8 +7,9 @@ BUILD ?= ../../build/model
 
 RUMUR_FLAGS = --threads $(THREADS) --pack-state off --colour off
 
-PASSING := messages messages_repeat messages_attack messages_outside pipeline pipeline_early
-FAILING := messages_deadlock messages_window pipeline_no_forwarding
+PASSING := messages messages_repeat messages_attack messages_outside messages_window pipeline \
+           pipeline_early
+FAILING := messages_deadlock messages_window_no_compare pipeline_no_forwarding
 
 .PHONY: all $(PASSING) $(FAILING)
 
@@ -37,25 +38,43 @@ $(BUILD)/messages_attack.m: mie_messages.m | $(BUILD)
 	grep -q '^  EE_LINES: 1;' $@.tmp
 	mv $@.tmp $@
 
-# two stale-write runs, with the attacker kept off the sweep window and not
+# stale-write runs, with the attacker kept off the sweep window and not, and
+# without the window compare, where only the stale-write check is kept so
+# that the trace is the one through a second refresh
 $(BUILD)/messages_outside.m: mie_messages.m | $(BUILD)
 	sed -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
 	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' \
 	    -e 's/^  STALE_WRITES_CHECKED: false;/  STALE_WRITES_CHECKED: true;/' \
+	    -e 's/^  WINDOW_READS_CHECKED: false;/  WINDOW_READS_CHECKED: true;/' \
 	    -e 's/^  WINDOW_ATTACKS: true;/  WINDOW_ATTACKS: false;/' $< > $@.tmp
 	grep -q '^  ATTACKS: true;' $@.tmp
 	grep -q '^  EE_LINES: 1;' $@.tmp
 	grep -q '^  STALE_WRITES_CHECKED: true;' $@.tmp
+	grep -q '^  WINDOW_READS_CHECKED: true;' $@.tmp
 	grep -q '^  WINDOW_ATTACKS: false;' $@.tmp
 	mv $@.tmp $@
 
 $(BUILD)/messages_window.m: mie_messages.m | $(BUILD)
 	sed -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
 	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' \
-	    -e 's/^  STALE_WRITES_CHECKED: false;/  STALE_WRITES_CHECKED: true;/' $< > $@.tmp
+	    -e 's/^  STALE_WRITES_CHECKED: false;/  STALE_WRITES_CHECKED: true;/' \
+	    -e 's/^  WINDOW_READS_CHECKED: false;/  WINDOW_READS_CHECKED: true;/' $< > $@.tmp
 	grep -q '^  ATTACKS: true;' $@.tmp
 	grep -q '^  EE_LINES: 1;' $@.tmp
 	grep -q '^  STALE_WRITES_CHECKED: true;' $@.tmp
+	grep -q '^  WINDOW_READS_CHECKED: true;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_window_no_compare.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' \
+	    -e 's/^  STALE_WRITES_CHECKED: false;/  STALE_WRITES_CHECKED: true;/' \
+	    -e 's/^  WINDOW_COMPARE: true;/  WINDOW_COMPARE: false;/' $< > $@.tmp
+	grep -q '^  ATTACKS: true;' $@.tmp
+	grep -q '^  EE_LINES: 1;' $@.tmp
+	grep -q '^  STALE_WRITES_CHECKED: true;' $@.tmp
+	grep -q '^  WINDOW_COMPARE: false;' $@.tmp
+	grep -q '^  WINDOW_READS_CHECKED: false;' $@.tmp
 	mv $@.tmp $@
 
 # four lines of writes, so that the wait buffer fills before ee_wr stops
@@ -83,7 +102,7 @@ $(BUILD)/pipeline_no_forwarding.m: mie_pipeline.m | $(BUILD)
 # the run without forwarding reports several traces, since the lost write
 # is not the first error found
 $(BUILD)/messages_deadlock.checker: THREADS = 1
-$(BUILD)/messages_window.checker: THREADS = 1
+$(BUILD)/messages_window_no_compare.checker: THREADS = 1
 $(BUILD)/pipeline_no_forwarding.checker: THREADS = 1
 $(BUILD)/pipeline_no_forwarding.checker: RUMUR_FLAGS += --max-errors 4
 
@@ -102,7 +121,7 @@ $(PASSING): %: $(BUILD)/%.checker
 	fi
 
 EXPECTED_messages_deadlock := deadlock
-EXPECTED_messages_window := write made from a rolled-back read passed a sweep
+EXPECTED_messages_window_no_compare := write made from a rolled-back read passed a sweep
 EXPECTED_pipeline_no_forwarding := invariant "no digest increment lost" failed
 
 # a failing run must stop with exit status 1 on the error it is there to show

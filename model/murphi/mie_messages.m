@@ -29,6 +29,12 @@ const
   STALE_WRITES_CHECKED: false;
   WINDOW_ATTACKS: true;
 
+  -- true compares each demand return of a window line with the line's
+  -- refresh copy, and true in WINDOW_READS_CHECKED checks that a refresh in
+  -- whose window a rolled-back read passed ends with a digest fault
+  WINDOW_COMPARE: true;
+  WINDOW_READS_CHECKED: false;
+
   -- true gives the encryption engine that takes no verified read while one
   -- of its writes waits on ee_wr
   READS_WAIT_FOR_WRITES: false;
@@ -136,6 +142,8 @@ type
     fault: boolean;
     saw_tampered: boolean;
     saw_stale: boolean;
+    marked: boolean;
+    saw_window_stale: boolean;
   end;
 
   action_t: enum { action_wait, action_discard, action_store, action_wrap };
@@ -167,7 +175,16 @@ var
   refresh: refresh_t;
   sweep: array [line_t] of sweep_state_t;
   staged_data: array [line_t] of data_t;
+  staged_counter: array [line_t] of counter_t;
   sweep_request: boolean;
+
+  -- counter of a demand return of a window line that came before the
+  -- line's refresh return
+  window_return: array [line_t] of boolean;
+  window_counter: array [line_t] of counter_t;
+
+  -- waiting writes are still to be tried after a refresh end
+  end_retries: boolean;
 
   -- attacker
   attack: attack_t;
@@ -555,6 +572,8 @@ begin
   refresh.fault := false;
   refresh.saw_tampered := false;
   refresh.saw_stale := false;
+  refresh.marked := false;
+  refresh.saw_window_stale := false;
   for l: line_t do
     if region_of(l) = r then
       sweep[l] := line_old;
@@ -568,6 +587,11 @@ begin
   refresh.active := false;
   undefine sweep;
   undefine staged_data;
+  undefine staged_counter;
+  for l: line_t do
+    window_return[l] := false;
+  endfor;
+  undefine window_counter;
 end;
 
 -- ee_wr_done pulse, whose write is the oldest one of its line when the
@@ -692,6 +716,7 @@ begin
   undefine write_order;
   write_order_count := 0;
   draining := false;
+  end_retries := false;
 end;
 
 -- a write that does not wait is tagged, discarded or starts a refresh
@@ -744,6 +769,7 @@ ruleset l: line_t do
   ==>
   begin
     assert !mc_demand[l] "second demand read of a line";
+    cover in_window(l) "demand read of a window line accepted";
     mc_demand[l] := true;
     mc_demand_data[l] := memory[l];
     ee[l].phase := ee_reading;
@@ -830,17 +856,18 @@ begin
   ee_wr.valid := false;
 end;
 
--- a write is decided only while the wait buffer has room. A wrap is decided
--- only after every waiting write that can go, so that the oldest waiting
--- wrap starts the next refresh.
+-- a write is decided only while the wait buffer has room, and after a
+-- refresh end only once every waiting write has been tried, so that the
+-- oldest waiting wrap starts the next refresh
 rule "engine decides write"
-  write_in.valid & waiting_count < WAIT_DEPTH
-  & !(any_ready() & write_action(write_in) = action_wrap)
+  write_in.valid & waiting_count < WAIT_DEPTH & !end_retries
   & (must_wait(write_in) | queue_count < QUEUE_DEPTH)
 ==>
 var
   index: order_index_t;
 begin
+  assert !(any_ready() & write_action(write_in) = action_wrap)
+    "wrap decided while a waiting write could go";
   if must_wait(write_in) then
     cover !EE_REPEATS | write_action(write_in) != action_wait
       "write of a line behind its waiting write";
@@ -871,6 +898,12 @@ ruleset i: wait_index_t do
   begin
     cover write_action(waiting[i]) != action_wrap | waiting_count > 1
       "waiting wrap starts a refresh while another write waits";
+    cover !OTHER_REGION
+      | sweep_is(waiting[i].line, line_new) & !is_wrap(waiting[i], refresh.epoch)
+        & exists j: wait_index_t do
+            j < i & is_wrap(waiting[j], line_epoch(waiting[j].line))
+          endexists
+      "window write goes ahead of an older waiting wrap";
     if write_action(waiting[i]) = action_wrap & table[region_of(waiting[i].line)].epoch = EPOCH_LAST then
       restart();
       return;
@@ -883,6 +916,9 @@ ruleset i: wait_index_t do
     endfor;
     waiting_count := waiting_count - 1;
     undefine waiting[waiting_count];
+    if !any_ready() then
+      end_retries := false;
+    endif;
   end;
 endruleset;
 
@@ -946,6 +982,8 @@ begin
     error "sequencer requests a line twice";
   endif;
   assert !mc_refresh[l] "second refresh read of a line";
+  cover mc_demand[l] | (mc_rd.valid & !mc_rd.refresh & mc_rd.line = l)
+    "refresh request of a line with a demand read outstanding";
   mc_refresh[l] := true;
   mc_refresh_data[l] := memory[l];
   sweep[l] := line_requested;
@@ -973,17 +1011,24 @@ rule "refresh ends"
 ==>
 var
   r: region_t;
+  digest_fault: boolean;
 begin
   r := refresh.region;
-  if refresh.sweep_sum != refresh.old_digest then
+  digest_fault := refresh.sweep_sum != refresh.old_digest | refresh.marked;
+  if digest_fault then
     log_fault();
     refresh.fault := true;
   endif;
   cover !ATTACKS | refresh.sweep_sum != refresh.old_digest & attack = attack_replayed
     "digest fault after a replay";
+  cover !ATTACKS | !WINDOW_ATTACKS | !WINDOW_COMPARE
+    | refresh.marked & refresh.sweep_sum = refresh.old_digest
+    "window compare alone finds a rollback";
   assert !refresh.saw_tampered | refresh.fault | ee_faulted "tampered line swept without a fault";
   assert !STALE_WRITES_CHECKED | !refresh.saw_stale | refresh.fault | ee_faulted
     "write made from a rolled-back read passed a sweep";
+  assert !WINDOW_READS_CHECKED | !refresh.saw_window_stale | digest_fault | ee_faulted
+    "rolled-back read in the sweep window passed without a digest fault";
   if refresh.fault then
     restart();
     return;
@@ -992,6 +1037,7 @@ begin
   table[r].digest := refresh.new_digest;
   clear_refresh();
   cover !OTHER_REGION | waiting_wraps() > 1 "two waiting wraps at a refresh end";
+  end_retries := any_ready();
   check_digests();
 end;
 
@@ -1014,9 +1060,20 @@ begin
   if mc_rd.stored.stale then
     refresh.saw_stale := true;
   endif;
+  if window_return[l] then
+    cover true "refresh return compared with an earlier demand return";
+    if window_counter[l] != mc_rd.stored.counter then
+      refresh.marked := true;
+    endif;
+    window_return[l] := false;
+    undefine window_counter[l];
+  endif;
   if mc_rd.stored.authentic & mc_rd.stored.epoch = refresh.epoch then
     refresh.sweep_sum := (refresh.sweep_sum + mc_rd.stored.counter) % DIGEST_MODULUS;
     staged_data[l] := mc_rd.stored.data;
+    if WINDOW_COMPARE then
+      staged_counter[l] := mc_rd.stored.counter;
+    endif;
     sweep[l] := line_staged;
   else
     log_fault();
@@ -1051,6 +1108,35 @@ begin
   cover !ATTACKS | ok & mc_rd.stored.tampered "replayed record passes a demand check";
   cover in_refresh(l) & epoch = refresh.epoch + 1 "read of a new line during a refresh";
   cover sweep_is(l, line_staged) "read of a staged line during a refresh";
+  cover sweep_is(l, line_requested) "read of a window line ahead of its refresh return";
+  cover sweep_is(l, line_staged) & mc_wr.valid & mc_wr.writeback & mc_wr.line = l
+    "read of a staged line while its write-back waits";
+
+  -- window compare, which needs no slot for the wrapping line, since that
+  -- line is never in the window. A failed line is not compared, because its
+  -- refresh already ends with a fault.
+  if WINDOW_COMPARE & in_refresh(l) then
+    switch sweep[l]
+    case line_staged:
+      if mc_rd.stored.counter != staged_counter[l] then
+        refresh.marked := true;
+      endif;
+    case line_requested:
+      if window_return[l] then
+        cover true "second read of a window line ahead of its refresh return";
+        if mc_rd.stored.counter != window_counter[l] then
+          refresh.marked := true;
+        endif;
+      else
+        window_return[l] := true;
+        window_counter[l] := mc_rd.stored.counter;
+      endif;
+    endswitch;
+  endif;
+  if WINDOW_READS_CHECKED & ok & in_window(l)
+     & (mc_rd.stored.data != data_newest | mc_rd.stored.stale) then
+    refresh.saw_window_stale := true;
+  endif;
   if ee[l].phase != ee_reading then
     error "verified read for a line the encryption engine is not reading";
   endif;
@@ -1114,6 +1200,7 @@ begin
     endif;
     sweep[l] := line_new;
     undefine staged_data[l];
+    undefine staged_counter[l];
     promote_failed();
   else
     age_copies(l);
@@ -1211,6 +1298,9 @@ cover "failed line waits for the line before it"
 
 cover "newer epoch discarded"
   EE_FAULTS -> (write_in.valid & write_action(write_in) = action_discard);
+
+cover "write held for the retries at a refresh end"
+  OTHER_REGION -> (write_in.valid & end_retries & write_action(write_in) != action_wrap);
 
 cover "write waits for a full wait buffer"
   (EE_LINES > 1 | EE_REPEATS) -> (write_in.valid & waiting_count = WAIT_DEPTH);
