@@ -194,7 +194,7 @@ module mie #(
   logic [10:0]  read_region;
   logic [13:0]  read_line;
   logic         read_grant;
-  logic [1:0]   modify_index;
+  logic [2:0]   modify_index;
   logic [511:0] read_data;
   logic [29:0]  read_addr;
   logic [7:0]   read_counter;
@@ -204,7 +204,7 @@ module mie #(
   logic [23:0]  read_record_epoch;
 
   logic         write_request;
-  logic [1:0]   write_index;
+  logic [2:0]   write_index;
   logic [10:0]  write_region;
   logic [13:0]  write_line;
   logic         write_waiting;
@@ -271,6 +271,9 @@ module mie #(
   logic [5:0]   return_slot;
   logic [511:0] return_data;
   logic [63:0]  return_ecc;
+  logic         window_return;
+  logic [5:0]   window_slot;
+  logic [7:0]   window_counter;
   logic [511:0] staging_data;
   logic         staging_busy;
   logic         writeback_request;
@@ -326,18 +329,22 @@ module mie #(
     .wrap_line          (wrap_line),
     .wrap_new           (wrap_new),
     .new_count          (new_count),
+    .request_count      (request_count),
     .refresh_epoch      (refresh_epoch),
     .refresh_epoch_next (refresh_epoch_next),
     .return_valid       (return_valid),
     .return_slot        (return_slot),
     .return_data        (return_data),
     .return_ecc         (return_ecc),
+    .window_return      (window_return),
+    .window_slot        (window_slot),
+    .window_counter     (window_counter),
     .read_request       (read_request),
     .read_index         (read_index),
     .read_region        (read_region),
     .read_line          (read_line),
     .read_grant         (read_grant),
-    .modify_index       (modify_index),
+    .modify_index       (modify_index[1:0]),
     .modify_data        (read_data),
     .modify_addr        (read_addr),
     .modify_counter     (read_counter),
@@ -472,6 +479,9 @@ module mie #(
     .return_slot        (return_slot),
     .return_data        (return_data),
     .return_ecc         (return_ecc),
+    .window_return      (window_return),
+    .window_slot        (window_slot),
+    .window_counter     (window_counter),
     .staging_data       (staging_data),
     .staging_busy       (staging_busy),
     .tag_valid          (tag_valid),

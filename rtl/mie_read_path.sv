@@ -33,6 +33,7 @@ module mie_read_path (
   input  logic [13:0]  wrap_line,
   input  logic         wrap_new,
   input  logic [14:0]  new_count,
+  input  logic [14:0]  request_count,
   input  logic [23:0]  refresh_epoch,
   input  logic [23:0]  refresh_epoch_next,
 
@@ -41,6 +42,9 @@ module mie_read_path (
   output logic [5:0]   return_slot,
   output logic [511:0] return_data,
   output logic [63:0]  return_ecc,
+  output logic         window_return,
+  output logic [5:0]   window_slot,
+  output logic [7:0]   window_counter,
 
   // slot
   output logic         read_request,
@@ -116,6 +120,7 @@ module mie_read_path (
   logic        input_inside;
   logic        input_held;
   logic        input_new;
+  logic        input_window;
   logic [23:0] input_epoch;
 
   assign allocate = input_valid && !input_refresh;
@@ -130,13 +135,19 @@ module mie_read_path (
     .wrap_line     (wrap_line),
     .wrap_new      (wrap_new),
     .new_count     (new_count),
-    .request_count (15'd0),
+    .request_count (request_count),
     .line_region   (input_addr[24:14]),
     .line          (input_addr[13:0]),
     .in_region     (input_held),
     .line_new      (input_new),
-    .line_window   ()
+    .line_window   (input_window)
   );
+
+  // A demand return of a line that the sweep has requested and not yet made
+  // new must carry the sweep's copy. The wrapping line has no staging slot.
+  assign window_return = allocate && input_window && !(wrapping && input_addr[13:0] == wrap_line);
+  assign window_slot = input_addr[5:0] - first_line[5:0];
+  assign window_counter = input_ecc[63:56];
 
   // data queue
   logic [2:0]         tail;

@@ -59,6 +59,9 @@ module mie_refresh (
   input  logic [5:0]   return_slot,
   input  logic [511:0] return_data,
   input  logic [63:0]  return_ecc,
+  input  logic         window_return,
+  input  logic [5:0]   window_slot,
+  input  logic [7:0]   window_counter,
   output logic [511:0] staging_data,
   output logic         staging_busy,
 
@@ -197,12 +200,30 @@ module mie_refresh (
   assign return_offset = return_slot - new_slot;
   assign return_write = return_valid && running && 15'(return_offset) < in_flight && !slot_returned[return_slot];
 
+  // window compare
+  // A demand return of a window line that comes before the line's refresh
+  // return leaves its counter in the slot's counter field, and the refresh
+  // return is compared with it before it takes the field.
+  logic [SLOTS-1:0] slot_seen;
+  logic             window_known;
+  logic             window_record;
+  logic [7:0]       slot_counter_in;
+  logic             window_differs;
+  logic             return_differs;
+  logic             window_mismatch;
+
+  assign window_known = slot_returned[window_slot] || slot_seen[window_slot];
+  assign window_record = window_return && running && !window_known;
+  assign window_differs = window_return && running && window_known && slot_ecc[window_slot][63:56] != window_counter;
+  assign return_differs = return_write && slot_seen[return_slot] && slot_ecc[return_slot][63:56] != return_ecc[63:56];
+  assign slot_counter_in = return_write ? return_ecc[63:56] : window_counter;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_ecc
     logic ecc_clk;
 
     mie_clock_gate u_ecc_gate (
       .clk         (clk),
-      .enable      ((return_write && return_slot == 6'(s)) || rst),
+      .enable      ((return_write && return_slot == 6'(s)) || (window_record && window_slot == 6'(s)) || rst),
       .test_enable (scan_en),
       .gated_clk   (ecc_clk)
     );
@@ -210,10 +231,27 @@ module mie_refresh (
     logic [63:0] ecc;
 
     always_ff @(posedge ecc_clk) begin
-      ecc <= return_ecc;
+      ecc <= {slot_counter_in, return_ecc[55:0]};
     end
 
     assign slot_ecc[s] = ecc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start_valid) begin
+      slot_seen <= '0;
+      window_mismatch <= 1'b0;
+    end else begin
+      if (window_record) begin
+        slot_seen[window_slot] <= 1'b1;
+      end
+      if (return_write) begin
+        slot_seen[return_slot] <= 1'b0;
+      end
+      if (window_differs || return_differs) begin
+        window_mismatch <= 1'b1;
+      end
+    end
   end
 
   // staging port: a return write first, then the op of the lookup stage, then a write-back
@@ -514,7 +552,7 @@ module mie_refresh (
   end
 
   always_ff @(posedge clk) begin
-    digest_match <= sweep_sum == old_digest;
+    digest_match <= sweep_sum == old_digest && !window_mismatch;
   end
 
   // swept-line fault

@@ -13,7 +13,7 @@ module mie_slot #(
   input  logic [10:0]   read_region,
   input  logic [13:0]   read_line,
   output logic          read_grant,
-  output logic [1:0]    modify_index,
+  output logic [2:0]    modify_index,
   input  logic [511:0]  read_data,
   input  logic [29:0]   read_addr,
   input  logic [7:0]    read_counter,
@@ -24,7 +24,7 @@ module mie_slot #(
 
   // demand writes
   input  logic          write_request,
-  input  logic [1:0]    write_index,
+  input  logic [2:0]    write_index,
   input  logic [10:0]   write_region,
   input  logic [13:0]   write_line,
   input  logic          write_waiting,
@@ -238,7 +238,7 @@ module mie_slot #(
       s1_line <= read_line;
     end else if (write_grant) begin
       s1_op <= OP_WRITE;
-      s1_index <= {4'd0, write_index};
+      s1_index <= {3'd0, write_index};
       s1_region <= write_region;
       s1_line <= write_line;
     end else if (op_grant) begin
@@ -297,7 +297,7 @@ module mie_slot #(
   assign s2_refresh = s2_valid && (s2_op == OP_CHECK || s2_op == OP_RETAG);
   assign s2_start = s2_valid && s2_op == OP_START;
   assign s2_end = s2_valid && s2_op == OP_END;
-  assign modify_index = s2_index[1:0];
+  assign modify_index = s2_index[2:0];
   assign modify_region = s2_region;
 
   mie_refresh_window u_window (

@@ -506,17 +506,22 @@ module datapath_tb #(
         end
       end
 
+      // A write that waited reports after later writes of other lines, so a
+      // pulse is matched with the oldest open write of its line.
       if (ee_wr_done) begin
-        if (write_order.size() == 0) begin
-          fail("ee_wr_done without a write");
-        end else begin
-          logic [29:0] addr;
-          addr = write_order.pop_front();
-          if (ee_wr_done_addr != addr) begin
-            fail($sformatf("ee_wr_done for %h, expected %h", ee_wr_done_addr, addr));
+        int found;
+        found = -1;
+        foreach (write_order[k]) begin
+          if (found < 0 && write_order[k] == ee_wr_done_addr) begin
+            found = k;
           end
-          if (line_of.exists(addr)) begin
-            lines[line_of[addr]].phase = LINE_IDLE;
+        end
+        if (found < 0) begin
+          fail($sformatf("ee_wr_done for %h with no write of that line open", ee_wr_done_addr));
+        end else begin
+          write_order.delete(found);
+          if (line_of.exists(ee_wr_done_addr)) begin
+            lines[line_of[ee_wr_done_addr]].phase = LINE_IDLE;
           end
         end
         demand_writes_done++;
@@ -1063,12 +1068,14 @@ module datapath_tb #(
     if (u_dut.refresh_running !== 1'b1 || u_dut.refresh_region != 11'd4) begin
       fail("wrap did not start a refresh of its region");
     end
-    wait_refresh_end(400000);
+    // Writes of other lines pass the two waiting ones, so the sweep runs at one
+    // slot in four, about 33 cycles a line.
+    wait_refresh_end(700000);
     wait_cycles(200);
     if (u_dut.refresh_running !== 1'b1 || u_dut.refresh_region != 11'd6) begin
       fail("waiting wrap of another region did not start its refresh");
     end
-    wait_refresh_end(400000);
+    wait_refresh_end(700000);
     read_issue_rate = 0;
     write_issue_rate = 0;
     drain(5000);
