@@ -101,9 +101,66 @@ proc full_load_activity {} {
   set_toggles -input_ports [get_ports scan_in*] 0.0 clk_core
 }
 
+# Full load takes the higher of two activities: the vectorless set above and
+# a simulation with every MAC slot busy (IR_ACTIVITY, a SAIF file, with the
+# netlist's top at IR_ACTIVITY_SCOPE). The check cannot run without it.
+proc clear_activity {} {
+  unset_power_activity -pins [get_pins -of_objects [get_cells *]]
+  unset_power_activity -input_ports [all_inputs]
+}
+
 switch $case {
   full {
     full_load_activity
+    set capped [hold_to_cycle_rate]
+    set vectorless [cell_power]
+    puts [format "ir: full vectorless %.1f mW, %d nets held to half a toggle a cycle" \
+      [expr {1e3 * $vectorless}] $capped]
+
+    set activity_file [env_or IR_ACTIVITY {}]
+    set activity_scope [env_or IR_ACTIVITY_SCOPE mie_tb/dut]
+    if {$activity_file eq "" || ![file readable $activity_file] || ![file size $activity_file]} {
+      puts "FAULT: no simulated activity in '$activity_file'"
+      puts "check: cannot run"
+      exit 1
+    }
+    clear_activity
+    if {[catch {read_saif -scope $activity_scope $activity_file} message]} {
+      puts "FAULT: read_saif of $activity_file: $message"
+      puts "check: cannot run"
+      exit 1
+    }
+
+    # The file must match this netlist. Registers wider than the simulator's
+    # toggle counters are not in it, and the timer propagates their activity.
+    set found 0
+    foreach pin $flop_outputs {
+      if {[lindex [get_property $pin activity] 2] eq "saif"} {
+        incr found
+      }
+    }
+    puts [format "ir: %s gives %d of %d flop outputs, the timer propagates the rest" \
+      [file tail $activity_file] $found [llength $flop_outputs]]
+    if {!$found} {
+      puts "FAULT: no flop output has activity in $activity_file under $activity_scope"
+      puts "check: cannot run"
+      exit 1
+    }
+    set capped [hold_to_cycle_rate]
+    set simulated [cell_power]
+    puts [format "ir: full simulated %.1f mW, %d nets held to half a toggle a cycle" \
+      [expr {1e3 * $simulated}] $capped]
+
+    if {$simulated >= $vectorless} {
+      set power $simulated
+      puts "ir: full uses the simulated activity of [file tail $activity_file]"
+    } else {
+      clear_activity
+      full_load_activity
+      set capped [hold_to_cycle_rate]
+      set power [cell_power]
+      puts "ir: full uses the vectorless activity"
+    }
   }
   shift {
     # Every flop toggles at half the 200 MHz group rate. The SRAMs are off in
@@ -113,10 +170,10 @@ switch $case {
     set_toggles -input_ports [get_ports scan_in*] 0.5 clk_grp0
     set_toggles -input_ports $data_inputs 0.0 clk_grp0
     set_toggles -input_ports $static_inputs 0.0 clk_grp0
+    set capped [hold_to_cycle_rate]
+    set power [cell_power]
   }
 }
-set capped [hold_to_cycle_rate]
-set power [cell_power]
 puts [format "ir: %s cell power %.1f mW, %d nets held to half a toggle a cycle" $case [expr {1e3 * $power}] $capped]
 
 # For 1.25 times full load every cell draws 1.25 times its own power.
