@@ -21,27 +21,58 @@ Views
    * - ``mie.gds``
      - layout, with the ten SRAMs as empty cells of their abstracts' names
    * - ``mie.lef``
-     - abstract: outline, pins, and every routing layer inside the outline
-       taken as blocked
+     - abstract: outline, signal pins, ``VDD`` and ``VSS`` pins on the M9
+       straps, and every routing layer inside the outline taken as blocked
    * - ``mie_slow.lib``, ``mie_fast.lib``
-     - timing models at the slow and the fast corner, each written in a
-       session with that corner alone
+     - timing models at the slow and the fast corner (libraries ``mie_slow``
+       and ``mie_fast``, cell ``mie``), each written in a session with that
+       corner alone
    * - ``mie.v``
      - netlist after scan insertion, clock tree, repair and ECO
    * - ``mie.spef``
      - parasitics of the final layout, one set of RC rules for both corners
    * - ``mie.sdc``
      - the flow's constraints, with ``test_mode`` and ``scan_en`` left free
+   * - ``mie_func.sdc``, ``mie_shift.sdc``, ``mie_capture.sdc``
+     - the constraints of each mode, written out by the timer on the final
+       layout with every port budget as a number and no ``source``, so that
+       the chip's timer can read each alone
    * - ``mie.def``
      - the final layout as DEF
    * - ``scan_chains.txt``, ``scan_groups.txt``
      - scan chains and stagger groups, described under Test below
 
-The sign-off constraints of each mode are ``constraints/mie_func.sdc``,
-``mie_shift.sdc`` and ``mie_capture.sdc``. The SRAMs' timing views are
-typical only, so every figure on a path through an SRAM is an estimate, in
-the block's figures and in its timing models alike. The SRAM layouts must
-be merged into the GDS at the chip.
+``make views-check`` reads the views back in fresh timer sessions. It loads
+the abstract, both timing models and the netlist, links the block as a macro
+in a small top (``tests/cases/views``), reads each mode's constraints alone
+against the netlist, and fails on a missing or unreadable view or on any
+warning. It shows that the views load and is no timing sign-off.
+
+The GDS holds the ten SRAMs as empty cells named ``fakeram_256x64`` and
+``fakeram7_64x256``, placed where the DEF places them. The chip merges the
+SRAM layouts by cell name when it streams its own GDS, from the same
+memory library that the block's LEF and Liberty views of the SRAMs come from.
+The SRAMs' timing views are typical only, so every figure on a path through
+an SRAM is an estimate, in the block's figures and in its timing models
+alike.
+
+The timing models were written from the flow's constraints, in which
+``test_mode`` and ``scan_en`` are free, so they are the functional models.
+They leave out every exception that names ``-through`` or ``-to`` points:
+the ``set_max_delay`` of 1,176 ps between ``clk_core`` and ``clk_ring`` in
+both directions, the ``set_max_delay`` from ``test_mode`` to ``clk_ring``,
+the hold false paths between the two clocks and the two false paths through
+the ring ports. Paths between the clocks therefore appear in the models as
+ordinary arcs, which can be tighter than the block's own constraints, and
+the chip should treat them as asynchronous.
+
+The mode constraints name registers inside the block as the reference of
+their port budgets, so they apply to the block's netlist. With the kit's
+clock-gate cells, a timer that holds ``test_mode`` low by case analysis
+passes no edge through the group clock gates, so ``mie_func.sdc`` and
+``mie_capture.sdc`` time no ``clk_core`` register path in a plain timer
+session. The sign-off times those paths with a library copy whose gates
+pass the clock.
 
 Outline and pins
 ----------------
@@ -134,16 +165,48 @@ Test
 ----
 
 Every flop is a scan flop, and all but the two flops of the shift phase
-counter lie on 16 chains in four stagger groups, four chains to a group. For shift, ``test_mode`` and ``scan_en`` are
-held high and ``clk_core`` runs at 800 MHz. A phase counter on the ungated
-trunk enables one group clock a cycle, so each group shifts at 200 MHz and
-group g takes its edge g x 1.25 ns after group 0. The counter is cleared
-while ``scan_en`` is low, so group 0 takes the first shift edge after
-``scan_en`` rises. ``scan_in[4g + c]`` and ``scan_out[4g + c]`` belong to
-chain c of group g. Capture runs with ``test_mode`` high, ``scan_en`` low and
-``clk_core`` at 200 MHz, every group clock enabled. In test mode each SRAM
-is disabled and its wrapper returns its own last write data, and the ring
-registers take the clock of their group.
+counter lie on 16 chains in four stagger groups, four chains to a group.
+``scan_in[4g + c]`` and ``scan_out[4g + c]`` belong to chain c of group g.
+In test mode each SRAM is disabled and its wrapper returns its own last
+write data, the ring registers take the clock of their group, and the reset
+synchronizers pass the reset pins straight through.
+
+The tester drives the sequence below. Inputs change at least 40% of the
+``clk_core`` period before the edge that takes them, as the shift and
+capture constraints assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk_core``
+     - what happens
+   * - enter test mode
+     - 1
+     - 0
+     - stopped or 200 MHz
+     - resets act straight from the pins, the phase counter is held at 0
+   * - shift
+     - 1
+     - 1
+     - 800 MHz
+     - group 0 takes the first edge after ``scan_en`` rises, group 1 the
+       next, and so on, so group g shifts on edges 1 + g + 4k. Each group
+       shifts at 200 MHz, 1.25 ns after the group before it. A chain of n
+       flops loads in 4n edges of ``clk_core``.
+   * - capture
+     - 1
+     - 0
+     - 200 MHz
+     - the first edge after ``scan_en`` falls reaches all four groups and
+       captures, and the phase counter returns to 0
+   * - unload
+     - 1
+     - 1
+     - 800 MHz
+     - as shift, and the next pattern shifts in at the same time
 
 ``scan_chains.txt`` lists each chain as a line ``chain N GROUP CLOCK
 SCAN_IN SCAN_OUT LENGTH``, followed by its flops from ``scan_in``, one a
