@@ -64,14 +64,14 @@
       "+test=refresh",
       "+test=collisions",
       "+test=attack",
-      "+test=backpressure +seed=1",
+      "+test=backpressure",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=backpressure +seed=2",
       "+test=wrap_pair",
-      "+test=wrap_wait"
+      "+test=wrap_wait",
+      "+test=wrap_overlap"
     ]
   },
   "spec": "doc/interface.rst",
