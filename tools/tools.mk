@@ -21,7 +21,7 @@ RESULTS = $(FLOW_DIR)/results/asap7/mie/$(FLOW_VARIANT)
 REPORTS = $(FLOW_DIR)/reports/asap7/mie/$(FLOW_VARIANT)
 LOGS = $(FLOW_DIR)/logs/asap7/mie/$(FLOW_VARIANT)
 
-# The platform's usual bars, and every flop without a scan twin.
+# the platform's usual bars and every flop without a scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DFFL*
 MACROS = fakeram_256x64 fakeram7_64x256
 
@@ -76,8 +76,9 @@ place: $(RESULTS)/1_2_yosys.v
 cts grt route finish: $(RESULTS)/1_2_yosys.v
 	$(ORFS) $@
 
-# Restart from a stage: make flow-from STAGE=4_1_cts removes that stage's
-# database and every later one, then builds the layout again up to UNTIL.
+# restart from a stage
+# make flow-from STAGE=4_1_cts removes that stage's database and every later
+# one, then builds the layout again up to UNTIL.
 FLOW_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
   4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
@@ -89,9 +90,10 @@ flow-from:
 	rm -f $(if $(filter 6_% 5_%,$(STAGE)),,$(RESULTS)/6_1_merged.gds) $(LOGS)/6_report.log
 	$(MAKE) -f $(MIE_ROOT)/tools/tools.mk $(UNTIL)
 
-# ECO on the routed layout, as the variant eco: the sign-off's own
-# extraction of the routed layout, then a delay buffer on each endpoint that
-# it reads within a few ps of a hold miss, placed and routed incrementally
+# hold ECO on the routed layout, as the variant eco
+# The routed layout is extracted by the sign-off's own parasitics step. Each
+# endpoint that this extraction puts within a few ps of a hold miss gets a
+# delay buffer, which is placed and routed incrementally.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/mie/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_DIR)/logs/asap7/mie/$(ECO_VARIANT)
@@ -137,8 +139,8 @@ eco-stage:
 PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_ODB = $(RESULTS)/3_place.odb
 
-# CI: synthesis and placement, then every endpoint constrained, no
-# constraint that matches nothing, legal macros and connected supplies
+# CI check after synthesis and placement for unconstrained endpoints,
+# constraints that match nothing, illegal macros and unconnected supplies
 .PHONY: ci-place
 ci-place: place
 	! grep -H -E "SDC-002\] constraints/|WARNING STA-[0-9]+\].* not found" $(SYN_DIR)/synth.log $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log
@@ -162,9 +164,9 @@ placed-picture: place
 	mkdir -p $(MIE_ROOT)/doc/images
 	magick $(REPORTS)/placed_full.png -resize 800x $(MIE_ROOT)/doc/images/placed.png
 
-# proof of the placed netlist against the RTL, with scan_en held low and the
-# scan outputs taken off both sides; the checker wants a real folder with
-# its inputs one level below
+# proof of the placed netlist against the RTL, scan_en held low, scan outputs
+# taken off both sides
+# The checker needs a real folder with its inputs one level below it.
 EQ_DIR = $(realpath $(MIE_ROOT)/build)/eq
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQ_LIBS = $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -202,10 +204,12 @@ routed-picture: eco
 	mkdir -p $(MIE_ROOT)/doc/images
 	magick $(ECO_REPORTS)/routed_full.png -resize 800x $(MIE_ROOT)/doc/images/routed.png
 
-# Hand-off views: GDS, LEF abstract, netlist, SPEF, SDC and the Liberty of the
-# top at the slow and the fast corner, each in a session with that corner
-# alone. The timing views come from the constraints without their driving
-# cells, which the model would otherwise count into every arc. Each mode's
+# hand-off views
+# The Liberty of the top is written at the slow and the fast corner, each in a
+# session with that corner alone, beside the GDS, LEF abstract, netlist, SPEF
+# and SDC.
+# The timing views come from the constraints without their driving cells,
+# which the model would otherwise count into every arc. Each mode's
 # constraints are written out resolved, in a session with both corners.
 VIEWS_DIR ?= $(MIE_ROOT)/build/views
 VIEWS_MODES = func shift capture
@@ -227,7 +231,7 @@ views: eco
 	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_groups.txt $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
-# sign-off of the routed layout in every mode, after the whole flow; the
-# top Makefile's recipe runs it, with four cores to stay within memory
+# sign-off of the routed layout in every mode, after the whole flow
+# The top Makefile's recipe runs it. Four cores keep the run within memory.
 signoff: eco
 signoff: CONFIG += -j 4
