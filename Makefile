@@ -1,9 +1,8 @@
-# top-level targets; tool-specific recipes live in tools/tools.mk
-
 THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG = signoff/mie.toml
 
+# recipes that name the tools
 include tools/tools.mk
 include scripts/checks.mk
 
@@ -11,7 +10,7 @@ include scripts/checks.mk
 
 all: place
 
-# what CI runs on every landing, in this order
+# steps of every CI landing run, in order
 CI_STEPS = unit function ci-place early floorplan-check equivalence
 ci: $(CI_STEPS)
 
@@ -37,8 +36,8 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# the whole sign-off run and the project's own checks of the same layout;
-# both run, and either failing fails the target
+# The sign-off run and the project's own checks of the same layout both run,
+# and either failing fails the target.
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mie; status=$$?; \
 	  $(MAKE) --no-print-directory checks; checks=$$?; \

@@ -3,9 +3,9 @@ set ring_period 10000
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
-# capture mode: ring registers on their group's clock
+# ring registers on their group's clock
 set_case_analysis 1 [get_ports test_mode]
-# capture mode: D inputs selected and every group gate open
+# D inputs selected, every group gate open
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/mie_common.sdc

@@ -24,12 +24,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set ring_clock [get_clocks clk_ring]
 set core_clocks [get_clocks -quiet {clk_core clk_grp*}]
 
-# Every signal from the ring to the core passes a two-stage synchronizer or
-# is held by a synchronized handshake, so one core period bounds its path.
+# Every signal between the ring and the core passes a two-stage synchronizer
+# or is held by a synchronized handshake, so one core period bounds its path
+# in either direction. Hold does not apply between asynchronous clocks, so
+# only the hold checks are cut.
 set_max_delay -ignore_clock_latency -from $ring_clock -to $core_clocks $core_period
-# Hold does not apply between asynchronous clocks; the bound above stays.
 set_false_path -hold -from $ring_clock -to $core_clocks
-# The same holds from the core to the ring.
 set_max_delay -ignore_clock_latency -from $core_clocks -to $ring_clock $core_period
-# No hold check from the core to the asynchronous ring; the bound above stays.
 set_false_path -hold -from $core_clocks -to $ring_clock

@@ -20,9 +20,9 @@ set_false_path -from [get_clocks clk_ring] -through $ring_inputs -to [get_clocks
 set_false_path -from [get_clocks clk_core] -through $ring_outputs -to [get_clocks clk_ring]
 
 # At the fast corner the flow read input hold about 10 ps better than the
-# sign-off (mc_rd_data[121], layout flow_be2): its reference register's clock
-# came 6 ps later and the port buffer 4 ps slower. The inputs on clk_core
-# therefore keep 15 ps more hold here.
+# sign-off (mc_rd_data[121], layout flow_be2), because its reference
+# register's clock came 6 ps later and the port buffer was 4 ps slower. The
+# inputs on clk_core therefore keep 15 ps more hold here.
 set core_inputs [get_ports -filter "direction == input" {mc_* ee_* rst_core_n scan_en scan_in*}]
 set_input_delay {*}$core -min -15 $core_inputs
 

@@ -15,7 +15,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   }
 }
 
-# shift mode: scan enabled, ring registers on their group's clock
+# scan enabled, ring registers on their group's clock
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 
 source constraints/mie_common.sdc

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by working concrete cases through it. Each fault found is listed below with
-the change made and the test or run that covers it. A second reading of the
-plan added the cases from row 14 on, and a review of the wait buffer and
+The Design plan was reviewed against the requirements before design work
+started, by working concrete cases through it. Each fault found is listed
+below with the change made and the test or run that covers it. A second
+reading of the plan added the cases from row 14 on, and a review of the wait buffer and
 of the sweep window added those from row 20 on. The covering tests are named
 by their bench run (``+test=NAME``), protocol model or flow script.
 
@@ -25,8 +25,8 @@ by their bench run (``+test=NAME``), protocol model or flow script.
      - Counters restart at zero in every epoch. ``ee_rd`` returns the epoch
        and ``ee_wr`` carries it back, and a write with an older epoch stores
        counter 1.
-     - message model; bench ``refresh`` (rewrites lines past 255 and checks
-       the digest). A full 257-fold rewrite of a region does not fit the
+     - message model and bench ``refresh`` (rewrites lines past 255 and
+       checks the digest). A full 257-fold rewrite of a region does not fit the
        bench's time budget and is not run.
    * - 2
      - A wrapping write that waits for its line blocks the sweep that would
@@ -36,14 +36,14 @@ by their bench run (``+test=NAME``), protocol model or flow script.
      - A waiting write takes no slot, table change or tag. A wrapping write
        of an old line waits until the line is new and then needs no second
        refresh.
-     - message model (deadlock check); bench ``wrap_pair`` (two lines of one
-       region at 255)
+     - message model (deadlock check) and bench ``wrap_pair`` (two lines of
+       one region at 255)
    * - 3
      - Two writes of one region in slots one cycle apart read the same
        digest from the single-port SRAM, and one increment is lost.
      - high
      - One-entry write buffer per bank with address compare and forwarding.
-     - pipeline model (and its variant without forwarding, which fails);
+     - pipeline model (and its variant without forwarding, which fails) and
        bench ``collisions``
    * - 4
      - A read of the wrapping line during its own refresh is checked under
@@ -58,7 +58,7 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        digest moves off the counter sum.
      - high
      - The interface requires one write of a line for each read of it.
-     - interface rule 3; bench assertion on its encryption-engine model
+     - interface rule 3 and a bench assertion on its encryption-engine model
    * - 6
      - A core reset alone during a refresh leaves a region split between two
        epochs and loses the held digests.
@@ -74,7 +74,7 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        disabled and idle, kept through a ring reset, with a key-valid bit
        that holds the ports not ready.
      - bench ``reset_ring`` and ``reset_both`` (a reset in each cycle of a
-       commit); crossings check
+       commit), crossings check
    * - 8
      - Writing back a failing line with a valid new tag, or its complement,
        lets an attacker pass a forged line.
@@ -88,13 +88,13 @@ by their bench run (``+test=NAME``), protocol model or flow script.
      - Group gates have their test enable tied low. Their enable is the
        phase decode in shift, and the phase counter runs on the ungated
        trunk, off the chains, cleared while ``scan_en`` is low.
-     - scan shift simulation; stagger-slot script at SS and FF
+     - scan shift simulation and the stagger-slot script at SS and FF
    * - 10
      - A staging SRAM turned by 90 degrees puts its M4 pins on a horizontal
        edge, where vias reach only every other pin.
      - high
      - Staging SRAMs in R0 and MY only.
-     - floorplan check in CI (macro orientation); routing check
+     - floorplan check in CI (macro orientation) and routing check
    * - 11
      - The throughput figure had no definition, and one line every four
        cycles is exactly 13.6 GB/s, so a window from first accept reads
@@ -113,7 +113,7 @@ by their bench run (``+test=NAME``), protocol model or flow script.
      - the flow's check for unconstrained endpoints
    * - 13
      - Clock insertion of 350 ps at SS is met only with fast clock cells
-       (estimate: about 350 ps in LVT, 300 ps in SLVT over this die).
+       (estimated at about 350 ps in LVT and 300 ps in SLVT over this die).
      - medium
      - Clock tree in LVT or SLVT buffers on the M5 wire setting, counted in
        the SLVT share.
@@ -126,14 +126,14 @@ by their bench run (``+test=NAME``), protocol model or flow script.
      - New outputs ``ee_wr_done`` and ``ee_wr_done_addr`` report each write
        once the controller has accepted it. The encryption engine reads no
        line before its write is reported.
-     - interface rule 4; message model; bench checks every
+     - interface rule 4, message model, and the bench, which checks every
        ``ee_wr_done`` pulse and obeys the rule
    * - 15
      - A failing swept line still adds its unauthenticated counter to the
        sweep sum, which can hide the rollback of another line of the region.
      - high
      - A swept line adds its counter only when its check passes.
-     - message model; bench ``attack``
+     - message model and bench ``attack``
    * - 16
      - After a core reset the ring still holds the old key, so the same key
        can be committed again and lines recorded before the reset become
@@ -149,8 +149,8 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        is accepted can deadlock with a write that waits for a window line
        whose refresh return sits behind demand returns.
      - high
-     - Interface rule 5: ``ee_rd`` transfers are taken within a bounded time
-       and never wait for ``ee_wr``.
+     - Interface rule 5 requires that ``ee_rd`` transfers are taken within a
+       bounded time and never wait for ``ee_wr``.
      - message model (the variant that breaks the rule deadlocks)
    * - 18
      - Two lines of one region at 255 make the second wrapping write wait
@@ -160,8 +160,8 @@ by their bench run (``+test=NAME``), protocol model or flow script.
      - A wait buffer of four entries takes every write that must wait, and
        later writes of other lines pass it. Writes of one line keep their
        order. Five writes waiting at once still stop the port, for at most
-       the rest of one refresh (plan, section Waiting writes).
-     - message model (wait buffer, full buffer and order cases); bench
+       the rest of one refresh (Design plan, section Waiting writes).
+     - message model (wait buffer, full buffer and order cases) and bench
        ``wrap_review`` (lines 9 and 10 of one region, 10 first),
        ``wrap_overlap`` (wraps in one and in two regions under demand
        writes, and a full buffer), ``wrap_pair``, ``wrap_wait``
@@ -177,22 +177,22 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        line's staged copy, or with the refresh return when it comes later.
        A difference ends the refresh with a digest fault. The interface
        specification, section Refresh, states what is detected and when.
-     - message model (window compare, case 9 with the dependent write);
+     - message model (window compare, case 9 with the dependent write) and
        bench ``window_rollback``
    * - 20
      - With five writes waiting, a write that does not wait is held for the
        rest of the running refresh and a whole second one, and one more
        refresh for each further waiting wrap.
      - medium
-     - The bound is stated as such in the plan, section Waiting writes, with
-       147,447 cycles for a refresh with no demand.
+     - The bound is stated as such in the Design plan, section Waiting
+       writes, with 147,447 cycles for a refresh with no demand.
      - bench ``wrap_overlap`` (a full buffer and the hold of a write behind
        it)
    * - 21
      - A hot page that wraps fills the buffer, and every later write of any
        line then moves at the refresh's pace, not only the page's.
      - low
-     - The plan states the pace of a full buffer for the whole port.
+     - The Design plan states the pace of a full buffer for the whole port.
      - bench ``wrap_overlap`` (write rate while the buffer is full)
    * - 22
      - At a refresh end a younger wrap from the write queue could start the
@@ -204,7 +204,7 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        first, before the queue goes on. A discarded wrap starts nothing and
        the next is tried. A write whose line is new may go ahead of an
        older one that waits for the end.
-     - message model (two waiting wraps at a refresh end); bench
+     - message model (two waiting wraps at a refresh end) and bench
        ``wrap_overlap``. The last-epoch case needs 2^24 refreshes and is
        left to the message model, whose epochs end at 2.
    * - 23
@@ -219,7 +219,7 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        wait for a write in the wait buffer and stop the port again.
      - low
      - A discard waits only for the earlier writes that did not wait.
-     - message model (order property); bench ``wrap_overlap``
+     - message model (order property) and bench ``wrap_overlap``
    * - 25
      - Rule 5 named only ``ee_wr`` transfers, but an encryption engine that
        holds ``ee_rd_ready`` for an ``ee_wr_done`` pulse deadlocks with one

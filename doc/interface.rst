@@ -11,10 +11,7 @@ entries keeps, for each 1 MiB region, a 24-bit epoch and a 40-bit digest (the
 sum of its line counters in that epoch), so that a line rolled back to an older
 authentic copy is found when its region is swept. When a counter wraps, a
 refresh sequencer sweeps the region, checks every line and re-tags it under the
-next epoch.
-
-This document states what is seen at the ports and registers. The pipeline
-that produces it is described in the plan.
+next epoch. The pipeline behind the ports is described in the Design plan.
 
 Ports
 -----
@@ -103,7 +100,8 @@ registers.
    * - ``ee_wr_done``
      - out
      - 1
-     - one-cycle pulse: a write taken on ``ee_wr`` has been accepted by the controller or discarded
+     - one-cycle pulse when a write taken on ``ee_wr`` has been accepted by the
+       controller or discarded
    * - ``ee_wr_done_addr``
      - out
      - 30
@@ -250,9 +248,9 @@ The digest is kept modulo 2^40. Each write taken on ``ee_wr`` gives one
 ``ee_wr_done`` pulse, with its address, once the controller has accepted the
 line on ``mc_wr`` or the engine has discarded it. The pulses of writes that
 did not wait come in the order of ``ee_wr``, and a discarded one among them
-gives its pulse only after every earlier write that did not wait. A write that waited gives its
-pulse when it is done, so the pulses of later writes of other lines can come
-before it.
+gives its pulse only after every earlier write that did not wait. A write
+that waited gives its pulse when it is done, so the pulses of later writes of
+other lines can come before it.
 
 A write of a line that has an earlier write in the wait buffer waits behind
 it, so the writes of one line are decided, sent on ``mc_wr`` and reported in
@@ -274,12 +272,12 @@ tagged under that epoch with a lower counter, passes the check and returns its
 data with status 0. Such a rollback is found only by a refresh of the line's
 region, in one of three ways:
 
-- the older copy is in memory when the sweep reads the line, so the sweep sum
+- The older copy is in memory when the sweep reads the line, so the sweep sum
   falls short of the digest (fault of kind 3 when the refresh ends), or the
-  copy is from an earlier epoch and fails its check (kind 2);
-- a write made from a read of the older copy was counted before the sweep
-  read the line, so the digest exceeds the counters in memory (kind 3);
-- a demand read of a line in the sweep window returned another counter than
+  copy is from an earlier epoch and fails its check (kind 2).
+- A write made from a read of the older copy was counted before the sweep
+  read the line, so the digest exceeds the counters in memory (kind 3).
+- A demand read of a line in the sweep window returned another counter than
   the sweep's copy of the line, which marks the refresh (kind 3 when it ends).
 
 A rollback that is undone before the sweep reads its line, and from which no
@@ -343,8 +341,8 @@ the return. The region's entry is held by the sequencer while the refresh runs,
 as an old digest (starting from the entry's digest) and a new digest (starting
 at zero). A demand write of an old line adds to the old digest, and one of a
 new line to the new digest. A demand write of a window line waits until the
-line is new. A wrapping write of an old line waits the same
-way, and is then a write of a new line with an older epoch (counter 1). A
+line is new. A wrapping write of an old line waits the same way, and is then
+a write of a new line with an older epoch (counter 1). A
 wrapping write of a new line, or of a line in another region, waits until the
 refresh ends and then starts the next refresh. A waiting write is put into
 the wait buffer and tried again once its line is new or the refresh that it
@@ -359,8 +357,8 @@ controller. A waiting write has no slot, so it never holds back the sweep.
 
 The wrapping line w adds 255 to the sweep sum. When every line is new, the
 sweep sum is compared with the old digest. A difference, or a mark from the
-window compare, logs a fault of kind 3
-with the region's first line address, and means that a line of the region was
+window compare, logs a fault of kind 3 with the region's first line address,
+and means that a line of the region was
 rolled back and has already been re-tagged, so the whole region must be
 treated as lost. In either case the entry becomes {E + 1, new digest}. A sweep
 request or a wrapping write that would take the epoch past 2^24 − 1 logs a
@@ -374,11 +372,11 @@ lines fail, the first fault logged may be any of them.
 
 The refresh takes at most one MAC slot in four while demand waits. When no
 demand waits it takes every slot that the staging SRAMs' single port leaves
-free: a check or re-tag whose staging read meets a refresh return's write in
+free. A check or re-tag whose staging read meets a refresh return's write in
 the same cycle gives up its slot, which can be granted again two cycles
 later. A sweep with no demand then takes at most 9 cycles a line, against 8 at
-every slot. A line written more than 256 times during one refresh of
-its region waits in the wait buffer until that refresh ends.
+every slot. A line written more than 256 times during one refresh of its
+region waits in the wait buffer until that refresh ends.
 
 Collisions
 ----------
@@ -507,20 +505,22 @@ Commit
 The core's key and window base are loaded only by a commit. Software writes
 all 16 key words and ``BASE``, clears ``CTRL.enable`` and writes
 ``CMD.commit``. A commit with ``KEY_WRITTEN`` not all ones is refused and sets
-``STATUS.commit_refused``, which the next commit that is taken clears. Otherwise ``STATUS.commit_pending`` is set, and the
-core waits until it is disabled and idle (no transfer inside, no refresh
-running, no write waiting). It then holds ``mc_rd_ready`` low, waits until no
-return is left inside, loads the 256-bit key and the base in one cycle, clears the region table to {0, 0} (256 cycles), and sets the key-valid
-bit. When the ring sees the commit done,
+``STATUS.commit_refused``, which the next commit that is taken clears.
+Otherwise ``STATUS.commit_pending`` is set, and the core waits until it is
+disabled and idle (no transfer inside, no refresh running, no write waiting).
+It then holds ``mc_rd_ready`` low, waits until no return is left inside, loads
+the 256-bit key and the base in one cycle, clears the region table to {0, 0}
+(256 cycles), and sets the key-valid bit. When the ring sees the commit done,
 it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and clears
 ``STATUS.commit_pending``, so the same key cannot be committed again without
-being written again. While a commit is pending, writes to the key words and ``BASE`` are
-ignored, and so is a write of ``CTRL`` that sets the enable (both of its bits
-are then left as they were). A commit made while the engine is enabled
-therefore waits until software clears the enable. A sweep requested while a
-commit is pending is sent to the core once the commit is done. Traffic resumes when software sets ``CTRL.enable``. After a commit
-every line of the window counts as counter 0 in epoch 0, so the encryption
-engine initializes the window by writing it.
+being written again. While a commit is pending, writes to the key words and
+``BASE`` are ignored, and so is a write of ``CTRL`` that sets the enable (both
+of its bits are then left as they were). A commit made while the engine is
+enabled therefore waits until software clears the enable. A sweep requested
+while a commit is pending is sent to the core once the commit is done.
+Traffic resumes when software sets ``CTRL.enable``. After a commit every line
+of the window counts as counter 0 in epoch 0, so the encryption engine
+initializes the window by writing it.
 
 Sweep request and fault clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,10 +529,11 @@ Sweep request and fault clear
 moment, and sets ``STATUS.sweep_pending`` until the core starts it or drops it
 at the last epoch. The core starts a sweep only while the key is valid, so a
 sweep requested before a commit runs after it. A second ``CMD.sweep`` while one
-is pending is ignored. The core starts a requested sweep only in a cycle when no demand
-write asks for a slot, so a steady stream of writes can hold a sweep request
-back for as long as it lasts. ``CMD.fault clear`` clears ``FAULT_COUNT``, the
-first fault's kind and address, and ``STATUS.epoch_exhausted``.
+is pending is ignored. The core starts a requested sweep only in a cycle when
+no demand write asks for a slot, so a steady stream of writes can hold a sweep
+request back for as long as it lasts. ``CMD.fault clear`` clears
+``FAULT_COUNT``, the first fault's kind and address, and
+``STATUS.epoch_exhausted``.
 
 Faults and interrupt
 --------------------
@@ -603,7 +604,7 @@ A ring reset takes effect at the third ``clk_ring`` edge after
 earlier are dropped. The core keeps its key and base, so traffic continues.
 A reset of either side in any cycle of a commit leaves the core with the old
 key or the new one, never a mix. A commit cut off by a ring reset before the
-core loaded the key leaves the old one; the ring then has no key words.
+core loaded the key leaves the old one, and the ring then has no key words.
 
 Test mode
 ---------

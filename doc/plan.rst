@@ -4,9 +4,7 @@ Design plan
 The engine is one flat block in ASAP7, clocked at 850 MHz at the slow corner
 (SS, 0.63 V, 100 C). It checks every line that one DDR5 subchannel moves
 between the memory controller on its south edge and the encryption engine on
-its north edge, as the interface specification states. This document gives
-the units, the pipeline, the floorplan, the clocks and scan, the power grid,
-and the main sizes and margins with their derivation.
+its north edge, as the Interface specification states.
 
 Units
 -----
@@ -166,15 +164,15 @@ the die is 245.160 x 165.240 um (40,510 um²). This outline is frozen.
 
 .. code-block:: text
 
-            north: ee_rd_* (west half)      ee_wr_*, ee_wr_done* (east half)   clk_core (NE)
-      +---------------------------------------------------------------------------+
-ring_*| region   |  read-out queue   |                     |  write-in register    |
-irq_* | table    |  and register     |      MAC core       |  and queue            | rst_core_n
-      | 8 SRAMs  |                   |   slot arbiter      |                       | scan_*
-      | 3 cols   |  read-in register |                     |  write-out register   | test_mode
-      | pins E   |                   |   staging SRAMs     |                       |
-      +---------------------------------------------------------------------------+
-            south: mc_rd_* (west)          mc_rf_* (centre)          mc_wr_* (east)
+               north: ee_rd_* (west half)      ee_wr_*, ee_wr_done* (east half)   clk_core (NE)
+         +---------------------------------------------------------------------------+
+   ring_*| region   |  read-out queue   |                     |  write-in register    |
+   irq_* | table    |  and register     |      MAC core       |  and queue            | rst_core_n
+         | 8 SRAMs  |                   |   slot arbiter      |                       | scan_*
+         | 3 cols   |  read-in register |                     |  write-out register   | test_mode
+         | pins E   |                   |   staging SRAMs     |                       |
+         +---------------------------------------------------------------------------+
+               south: mc_rd_* (west)          mc_rf_* (centre)          mc_wr_* (east)
 
 Read data flows north through the west channel and write data south through
 the east channel, so the 512-bit buses pass beside the MAC core and not over
@@ -242,11 +240,11 @@ refresh. With an in-order write port every later write would wait as long.
 
 Waiting writes are therefore set aside in a wait buffer, and later writes of
 other lines pass them. The buffer is sized for traffic in which at most two
-wraps of each kind overlap one refresh, twice the two cases that the design
-review found: a second line of the refreshing region at counter 255 and a wrap
+wraps of each kind overlap one refresh, twice the two cases that the Design
+review lists: a second line of the refreshing region at counter 255 and a wrap
 in a second region. Writes of window lines also take entries, but each for at
 most about 2,000 cycles. That gives four entries. An entry holds the line's
-data, address, counter, tag field, wrap flag and state, 612 flops, so the
+data, address, counter, tag field, wrap flag and state in 612 flops, so the
 buffer adds 2,448 scan flops (about 900 um²) and wider multiplexers on the
 modify and output paths. The first synthesis of the change gave 1,350 um² more
 cells and 1,553 um² of scan twins in all, 56.8% of the frozen core.

@@ -49,12 +49,12 @@ earlier write of its line waits, the oldest such write first. When a refresh
 ends, the input register decides nothing until every waiting write that can
 go has gone, so the oldest waiting wrap starts the next refresh and the
 others wait again. At other times the input register and the retries are
-taken in either order. A tagged write, or a marker for a discarded
-one, passes through a queue of one entry to the ``mc_wr`` register, which
-demand writes and write-backs share. The sequencer
-keeps two lines in flight, requests them in sweep order, writes back in sweep
-order, holds the old and new digests and the sweep sum, and ends the refresh
-when every line of the region is new. A demand return is checked and handed to
+taken in either order. A tagged write, or a marker for a discarded one,
+passes through a queue of one entry to the ``mc_wr`` register, which demand
+writes and write-backs share. The sequencer keeps two lines in flight,
+requests them in sweep order, writes back in sweep order, holds the old and
+new digests and the sweep sum, and ends the refresh when every line of the
+region is new. A demand return is checked and handed to
 the encryption engine in one step.
 
 The window compare is made in the same step. A demand return of a staged line
@@ -68,8 +68,8 @@ marks the refresh, and a marked refresh ends with a fault of kind 3 whatever
 the sweep sum. The record is abstract in the model (an epoch, a counter and a
 data version), and the compare takes the counter alone, as the specification
 states. Under rules 3 and 4 the engine tags no two records of a line with one
-counter in one epoch, so the counter names the record. The wrapping line is never in the window and is not
-compared. A failed line is not compared either, because its refresh already
+counter in one epoch, so the counter names the record. The wrapping line is
+never in the window and is not compared. A failed line is not compared either, because its refresh already
 ends with a fault.
 
 The attacker acts once in a run. It may roll a line back to its record before
@@ -224,10 +224,10 @@ full buffer is reached with three waiting lines rather than five. Except in
 zero, and line 4 is written once, with a wrapping write. In the attack runs
 the encryption engine uses line 0 alone, so the wait buffer never fills
 there. Two writes of one line in the engine at once are reached only in
-``messages_repeat``, with line 0. The verified-read
-register and the read queue are folded into the check, addresses outside the
-window, the register ring, commits and resets are absent, and refresh returns
-are matched by line rather than by staging slot. An exhausted epoch, and a
+``messages_repeat``, with line 0. The verified-read register and the read
+queue are folded into the check. Addresses outside the window, the register
+ring, commits and resets are absent, and refresh returns are matched by line
+rather than by staging slot. An exhausted epoch, and a
 refresh that logs a fault, restart the model from a cleared table, as software
 does with a new key, so nothing after them is explored. Fault kinds are not
 recorded, except that the window-read check tells a digest fault from the
@@ -242,8 +242,9 @@ in the window, is not modelled either. A demand read of the wrapping line
 before its write is accepted is not reachable, since the encryption engine
 has one read of a line outstanding and writes only from a returned read. The
 rule that the wrapping line is not compared is therefore checked only after
-its write has been accepted (by hand, see below). The order that the refresh-end retries impose on writes that are not
-wraps is a guard in the model, and no property watches it.
+its write has been accepted (by hand, see below). The order that the
+refresh-end retries impose on writes that are not wraps is a guard in the
+model, and no property watches it.
 
 Pipeline model
 --------------
@@ -279,8 +280,8 @@ refresh closes, to any entry at any time.
      - a phase every 8 cycles, the refresh share one slot in four
 
 The update is made in one of two places. In ``pipeline`` it is made from the
-absorb register one cycle after the entry is loaded, as the stage list in the Design
-plan, section Read-verify latency, reads. In ``pipeline_early`` it is made in
+absorb register one cycle after the entry is loaded, as the stage list in the
+Design plan, section Read-verify latency, reads. In ``pipeline_early`` it is made in
 the cycle of the SRAM read and enters the write buffer at the edge that loads
 the absorb register, as ``mie_table`` does. Banks and entries are symmetric
 (scalarsets), so Rumur merges most mirrored states.
@@ -306,8 +307,8 @@ model covers, but the refresh share check does not see the regrant.
 Results
 -------
 
-Measured with ``make -C model/murphi`` on the project machine while other jobs
-ran. The whole target took 8 minutes 12 seconds, compilation included.
+The figures below were measured with ``make -C model/murphi`` on the project
+machine while other jobs ran. The whole target took 8 minutes 12 seconds, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +452,8 @@ window compare of the Interface specification, section Refresh, the demand
 return's counter differs from the staged copy's, the refresh is marked and
 ends with a fault of kind 3, and ``messages_window`` passes both the
 stale-write and the window-read checks. The shortest trace without the
-compare that breaks the window-read check (32 steps) needs no write at all:
-the rolled-back read alone passes a refresh that logs nothing (case 9). When
+compare that breaks the window-read check (32 steps) needs no write at all,
+since the rolled-back read alone passes a refresh that logs nothing (case 9). When
 the demand return comes ahead of the refresh return, only the compare at the
 refresh return finds it (32 steps, case 22).
 
@@ -486,7 +487,7 @@ A write-back held behind a demand return of its line holds ``mc_wr``, the
 write queue and the input register fill, the next write stays on ``ee_wr``,
 and the encryption engine then leaves the demand return untaken (case 21). The
 deadlock through a full wait buffer comes one step later (16 steps, found in a
-run by hand with ``--max-errors 40``): two window writes fill the buffer, the
+run by hand with ``--max-errors 40``). Two window writes fill the buffer, the
 wrap of line 4 waits undecided in the input register, the next write stays on
 ``ee_wr``, and a demand return blocks the refresh returns of the window lines
 (case 15). With three lines the buffer of two entries hides the deadlock, so
@@ -508,8 +509,8 @@ and no fault is logged. The digest check relies on rule 3 of Rules for the
 neighbours, and the attack run accepts this case only when the epoch was
 corrupted.
 
-**Two ordering rules of the specification are needed.** The
-controller in the model reads a line when it accepts the request, so a read
+**Two ordering rules of the specification are needed.** The controller in
+the model reads a line when it accepts the request, so a read
 accepted before a write returns the old line. Without rule 1 a demand return
 of a window line arrives after the write-back is accepted and fails under
 E + 1. The sequencer's rule not to request a line with a tagged write pending
@@ -561,8 +562,8 @@ Region A has lines A0 to A3 and region B has line B0. E is region A's epoch
 before the refresh. Each encryption-engine write uses the counter and epoch of
 its last read of the line. Cases 1 to 9 and 14 to 23 come from the message
 model and cases 10 to 13 from the pipeline model. Cases 1, 9, 14, 15, 21, 22
-and 23 follow counterexamples. Case 1 is the earlier form of the deadlock, whose write on
-``ee_wr`` the wait buffer now takes.
+and 23 follow counterexamples. Case 1 is the earlier form of the deadlock,
+whose write on ``ee_wr`` the wait buffer now takes.
 
 1. **Write waits while a verified read is held.** Read A0, and have the
    controller accept it and hold the return. Request a sweep of region A and
@@ -586,11 +587,10 @@ and 23 follow counterexamples. Case 1 is the earlier form of the deadlock, whose
 5. **Read of the wrapping line.** Write A0 255 times, reading it before each
    write, then read it and write it once more, which wraps. While the sweep of
    A1 to A3 runs and after the controller has accepted the wrapping write,
-   read A0. Expected: status ok,
-   counter 0, epoch E + 1. Repeat with a second read of A0 issued before the
-   wrapping write and returned after the refresh has started and before the
-   controller accepts the write. Expected:
-   status ok, counter 255, epoch E, and no fault at the end of the refresh.
+   read A0. Expected: status ok, counter 0, epoch E + 1. Repeat with a second
+   read of A0 issued before the wrapping write and returned after the refresh
+   has started and before the controller accepts the write. Expected: status
+   ok, counter 255, epoch E, and no fault at the end of the refresh.
 6. **Sweep over a pending write.** Write A0 and hold ``mc_wr_ready`` low.
    Request a sweep. Expected: no ``mc_rf`` request for A0 until the write is
    accepted, and a later read of A0 returns the written data with status ok,
@@ -674,8 +674,7 @@ and 23 follow counterexamples. Case 1 is the earlier form of the deadlock, whose
     write into memory, read A0 and return the read, then return the refresh
     read with the record that the controller read at the request. Expected:
     the demand read passes under E with counter 1, and the refresh ends with
-    a fault of kind 3.
-    Repeat with honest records, with the demand read accepted by the
+    a fault of kind 3. Repeat with honest records, with the demand read accepted by the
     controller before the refresh request and after it, and with two demand
     reads of A0 before the refresh return (no fault in any of them).
 23. **Window write ahead of an older waiting wrap.** During a sweep of region
@@ -695,4 +694,5 @@ Running the models
 from the distribution's package (version 2025.02.02 here). A run that ends
 without its expected verdict, runs over five minutes (``TIME_LIMIT``, in
 seconds) or cannot be built fails the target. The three failing variants fail
-the target when they do not find their error. Each trace is in ``build/model/RUN.log``.
+the target when they do not find their error. Each trace is in
+``build/model/RUN.log``.

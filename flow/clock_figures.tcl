@@ -14,7 +14,7 @@ if {$::env(FIGURES_SPEF) ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# group of a clock net: up through buffers and clock gates to a group gate
+# group of a clock net, traced up through buffers and clock gates
 proc group_of {net} {
   upvar #0 group_cache cache
   if {[info exists cache($net)]} {
@@ -40,9 +40,9 @@ proc group_of {net} {
   return $group
 }
 
-# clock arrival at every flop and SRAM, midway between early and late, by
-# group; the ring flops take clk_core through the ring clock mux in test
-# mode alone and are counted apart
+# clock arrival at every flop and SRAM by group, midway between early and late
+# The ring flops take clk_core only through the ring clock mux in test mode,
+# so they are counted apart.
 set sinks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -89,7 +89,7 @@ foreach corner $::env(CORNERS) {
 }
 report_clock_skew -digits 1
 
-# cell shares: threshold flavours and hold buffers
+# threshold flavour and hold buffer shares
 set cells 0
 set area 0.0
 set hold_area 0.0

@@ -7,9 +7,8 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Ungated nets of the four group subtrees: the group gates' outputs and the
-# nets behind tree buffers on them, down to the registers and register
-# clock gates.
+# ungated nets of the four group subtrees, through tree buffers down to the
+# registers and register clock gates
 set gates {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_test\.g_group\\?\[[0-3]\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
@@ -32,10 +31,7 @@ foreach gate $gates {
   }
 }
 
-# Each SRAM clock pin hangs on an ungated net of its own group gate, the
-# gate of the RTL, which the proofs compare the macro's clock to. The branch
-# has two buffers: one at the net's sink nearest to the macro, so that the
-# tree gains only one input, and one beside the macro's clock pin.
+# late clock arrival at a pin, slow corner
 proc arrival {pin_name} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}
   if {[regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -47,6 +43,7 @@ proc pin_name {iterm} {
   return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
+# flops' mean arrival, ring flops apart
 set times {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![string match u_ring.* [$inst getName]]} {
@@ -59,6 +56,12 @@ foreach inst [$block getInsts] {
 set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 utl::info FLW 940 [format "flops' mean clock arrival %.1f ps at the slow corner" $target]
 
+# SRAM clock branches
+# Each SRAM clock pin is connected to an ungated net of the group gate that
+# the RTL gives it, because the proofs compare the macro's clock with that
+# gate. The branch has one buffer at the net's sink nearest to the macro, so
+# that the tree gains only one input, and a second beside the clock pin.
+#
 # Candidate nets are ranked by the arrival at their nearest sink plus an
 # estimate of the branch, about 50 ps and 0.3 ps a micron at the slow
 # corner. The best five are connected in turn and timed, the one that brings

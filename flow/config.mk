@@ -5,7 +5,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(MIE_NETLIST)
 export SDC_FILE = $(MIE_ROOT)/constraints/mie_flow.sdc
 
-# libraries: three thresholds, slow and fast corners, SRAM views in both
+# libraries at three thresholds, slow and fast corners, SRAM views in both
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -15,7 +15,7 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(m
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: 3:2 core at 53% of the scan netlist (60,547 cells, 18,830 flops)
+# floorplan, frozen with the RTL: a 3:2 core at 53% of its scan netlist
 export DIE_AREA = 0 0 245.160 165.240
 export CORE_AREA = 2.160 2.160 243.000 163.080
 export POST_FLOORPLAN_TCL = $(MIE_ROOT)/flow/scan_swap.tcl
@@ -45,10 +45,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MIE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MIE_ROOT)/flow/placed_views.tcl
 
-# wire values: the platform's, clocks on M5, resistance on the mesh layers
+# platform wire values, clocks on M5, resistance on the mesh layers
 export LAYER_PARASITICS_FILE = $(MIE_ROOT)/flow/wire_rc.tcl
 
-# clock tree: SLVT buffers, skew bounded, repair after the tree
+# clock tree in SLVT buffers, skew bounded, repair after the tree
 export MIE_FLOW_SDC = $(MIE_ROOT)/constraints/mie_flow.sdc
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
@@ -61,5 +61,5 @@ export HOLD_SLACK_MARGIN = 5
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(MIE_ROOT)/flow/route_layers.tcl
 
-# reports: the flow's metrics are left out, sign-off measures
+# reports without the flow's metrics, which the sign-off measures
 export SKIP_REPORT_METRICS = 1

@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 
-# The sign-off's own extraction of this layout, so that the misses found
-# here are the ones that the sign-off reports.
+# The sign-off's own extraction of this layout is read, so that the misses
+# found here are the ones that the sign-off reports.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_propagated_clock [all_clocks]
@@ -43,7 +43,7 @@ dict for {name slack} $ends {
   incr added
 }
 
-# Only the new buffers move: every other cell stays where it was routed.
+# only the new buffers move, every other cell locked
 set block [ord::get_db_block]
 remove_fillers
 set locked {}
@@ -59,7 +59,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of the changed nets are routed again.
+# reroute the changed nets
 foreach inst [$block getInsts] {
   if {[string match eco_hold_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {

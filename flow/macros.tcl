@@ -26,8 +26,8 @@ if {[llength $table] != 8 || [llength $staging] != 2} {
   utl::error FLW 910 "expected 8 table and 2 staging SRAMs, found [llength $table] and [llength $staging]"
 }
 
-# region table: west strip, columns of 3, 3 and 2 from west to east
-# The SRAMs are mirrored, so that their pins face the logic to the east.
+# region table in the west strip, columns of 3, 3 and 2 from west to east
+# The SRAMs are mirrored so that their pins face the logic to the east.
 set table_master [[ord::get_db] findMaster fakeram_256x64]
 set table_width [expr {[$table_master getWidth] / double($dbu)}]
 set table_height [expr {[$table_master getHeight] / double($dbu)}]

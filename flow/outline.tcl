@@ -1,5 +1,3 @@
-# Core and die outline from the synthesized netlist: standard cells with the
-# scan twin's area for every flop, plus the macros, at 53% of a 3:2 core.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -23,6 +21,7 @@ proc area_of {master dbu} {
   expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}
 }
 
+# standard cells with every flop at its scan twin's area, plus the macros
 set cells 0
 set cell_area 0.0
 set flops 0

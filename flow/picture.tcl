@@ -1,4 +1,3 @@
-# layout picture from a DEF: openroad -gui, with QT_QPA_PLATFORM=offscreen
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -16,4 +15,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# save_image runs in openroad -gui with QT_QPA_PLATFORM=offscreen
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)

@@ -18,10 +18,9 @@ proc ports {patterns} {
   return $names
 }
 
-# Spans of the macros on the south and north edges, as flow/macros.tcl
-# places them: the table strip in the west, the staging pair centred under
-# the logic east of it. A pin in front of a macro would have to run along
-# the die edge beneath it.
+# Pins keep clear of the table strip in the west and of the staging pair
+# centred under the logic east of it, as flow/macros.tcl places them, because
+# a pin in front of a macro would have to run along the die edge beneath it.
 set db [ord::get_db]
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
@@ -38,14 +37,14 @@ proc between {edge from to} {
   format "%s:%.2f-%.2f" $edge $from $to
 }
 
-# south: read returns and refresh requests west of the staging pair, writes east of it
+# south edge, read returns and refresh requests west of the staging pair, writes east of it
 set south_lx [expr {$strip_ux + $clearance}]
 set south_split [expr {$staging_lx - $clearance - 0.1 * ($staging_lx - $south_lx)}]
 set_io_pin_constraint -pin_names [ports mc_rd_*] -region [between bottom $south_lx $south_split]
 set_io_pin_constraint -pin_names [ports mc_rf_*] -region [between bottom $south_split [expr {$staging_lx - $clearance}]]
 set_io_pin_constraint -pin_names [ports mc_wr_*] -region [between bottom [expr {$staging_ux + $clearance}] $core_ux]
 
-# north: verified reads east of the table strip up to the middle, writes east half
+# north edge, verified reads east of the table strip up to the middle, writes east half
 set_io_pin_constraint -pin_names [ports ee_rd_*] -region [between top [expr {$strip_ux + $clearance}] [expr {0.5 * $die_width}]]
 set_io_pin_constraint -pin_names [ports {ee_wr_*}] -region [span top 0.50 0.95 $die_width]
 
@@ -53,8 +52,8 @@ set_io_pin_constraint -pin_names [ports {ee_wr_*}] -region [span top 0.50 0.95 $
 set_io_pin_constraint -pin_names clk_core -region [span top 0.975 0.985 $die_width]
 set_io_pin_constraint -pin_names rst_core_n -region [span right 0.94 0.97 $die_height]
 
-# west: ring, its clock and reset, interrupt
+# west edge, ring, its clock and reset, interrupt
 set_io_pin_constraint -pin_names [ports {ring_* clk_ring rst_ring_n irq_*}] -region [span left 0.35 0.65 $die_height]
 
-# east: test
+# east edge, test
 set_io_pin_constraint -pin_names [ports {test_mode scan_en scan_in* scan_out*}] -region [span right 0.30 0.70 $die_height]

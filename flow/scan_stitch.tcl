@@ -92,8 +92,9 @@ foreach gate $group_gates {
   lappend group_nets [[$gate findITerm GCLK] getNet]
 }
 
-# clock sinks below the group gates; a cell with several pins on group
-# clocks (a mux built from gates) is one sink
+# clock sinks below the group gates
+# A cell with several pins on group clocks (a mux built from gates) counts as
+# one sink.
 set units {}
 set sink_pins {}
 set sink_origin {}
@@ -185,7 +186,7 @@ proc split_units {units key wanted} {
   list $low $rest
 }
 
-# groups: 0 south-west, 1 north-west, 2 north-east, 3 south-east
+# groups 0 south-west, 1 north-west, 2 north-east, 3 south-east
 lassign [split_units $units x [expr {[lindex $group_size 0] + [lindex $group_size 1]}]] west east
 lassign [split_units $west y [lindex $group_size 0]] group_units(0) group_units(1)
 lassign [split_units $east y [lindex $group_size 3]] group_units(3) group_units(2)
@@ -204,10 +205,11 @@ for {set group 0} {$group < $groups} {incr group} {
   }
 }
 
-# First stages of synchronizers: flops whose D comes, through buffers and
-# inverters alone, from an input port or from a flop of the other domain.
-# A chain must not end on one, or the crossing check sees the scan path as
-# part of the synchronizer.
+# first stages of synchronizers
+# A first stage is a flop whose D comes, through buffers and inverters alone,
+# from an input port or from a flop of the other domain. A chain must not end
+# on one, or the crossing check sees the scan path as part of the
+# synchronizer.
 proc domain_of {flop} {
   set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
   if {$driver eq "NULL" || [is_gate [$driver getInst]]} {
@@ -238,8 +240,7 @@ proc is_first_stage {flop} {
   return 0
 }
 
-# Scan ports after port buffering: the net a scan input drives and the pin
-# that drives a scan output.
+# scan port nets after port buffering
 proc scan_source {block index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net [$bterm getNet]
@@ -292,8 +293,8 @@ proc drive_scan_output {block index net} {
   }
 }
 
-# Snake through a band of flops: columns across the band, alternating in
-# direction, so that neighbours in the chain are neighbours on the die.
+# A band is stitched in columns of alternating direction, so that neighbours
+# in the chain are neighbours on the die.
 proc snake {flops} {
   set keyed {}
   foreach flop $flops {

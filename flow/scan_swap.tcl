@@ -1,9 +1,10 @@
-# Swap every flop for its scan twin. SE goes to scan_en and SI to the flop's
-# own D net, so the function is unchanged until the chains are stitched.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# scan twin for every flop
+# SE goes to scan_en and SI to the flop's own D net, so the function is
+# unchanged until the chains are stitched.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Each mode's constraints written out resolved, in a session with both
+# Each mode's constraints are written out resolved, in a session with both
 # corners, so that every port budget counts from the register that
 # at_mean_arrival picks on this layout's tree and the file needs no helper.
 if {[env_var_exists_and_non_empty VIEWS_MODE]} {

@@ -41,9 +41,11 @@ def record_text(pin, toggles, duration):
 
 
 def pins(args):
-    """Map the RTL's toggle counts onto the layout netlist as SAIF: each scan
-    flop's QN takes its register, each SRAM output its model's port, and each
-    top port itself. The timer propagates the rest."""
+    """Map the RTL's toggle counts onto the layout netlist as SAIF.
+
+    Each scan flop's QN takes the counts of its register, each SRAM output
+    those of its model's port, and each top port its own. The timer
+    propagates the rest."""
     signals = read_toggles(args.toggles, args.scope)
     with open(args.log) as handle:
         window = re.search(r"^activity: window closes at \S+ ns, (\S+) ns long", handle.read(), re.M)

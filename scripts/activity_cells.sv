@@ -1,6 +1,6 @@
-// The three kit cells that the RTL instantiates. The kit's own models take
-// their inputs through timing-check wires, which Verilator leaves undriven,
-// so these stand in for them.
+// These replace the kit's models of the three cells that the RTL
+// instantiates, because the kit's models take their inputs through
+// timing-check wires, which Verilator leaves undriven.
 module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable;
 

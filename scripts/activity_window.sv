@@ -1,7 +1,3 @@
-// The refresh run ends with 20,000 cycles of saturated demand beside a sweep,
-// which is the only window of the bench with every MAC slot busy. Bound into
-// the bench, this clears the toggle counts where the window opens and ends
-// the run where it closes, so the counts written at the end are the window's.
 module activity_window (
   input logic measure_on,
   input logic refresh_active
@@ -9,6 +5,10 @@ module activity_window (
   bit recording = 0;
   realtime opened;
 
+  // The refresh run ends with 20,000 cycles of saturated demand beside a
+  // sweep, the only window of the bench with every MAC slot busy. The toggle
+  // counts are cleared where it opens and the run ends where it closes, so the
+  // counts written at the end are the window's.
   always @(posedge measure_on)
     if (refresh_active && !recording) begin
       recording = 1;
@@ -18,7 +18,7 @@ module activity_window (
       $display("activity: window opens at %0.3f ns", opened);
     end
 
-  // the bench's own end-of-run checks come after the window and do not run
+  // The bench's own end-of-run checks come after the window and do not run.
   always @(negedge measure_on)
     if (recording) begin
       $display("activity: window closes at %0.3f ns, %0.3f ns long", $realtime, $realtime - opened);

@@ -7,8 +7,7 @@ read_layout $::env(MIX_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Standard cells are the row cells with a function: taps, fill and decap
-# cells are left out, macros too.
+# standard cells, without taps, fill, decap cells and macros
 set cells 0
 set cell_area 0.0
 set by_vt {R 0 L 0 SL 0}
@@ -58,8 +57,8 @@ if {$hold_pct >= $hold_limit} {
   check_fault [format "hold buffers take %.2f%% of cell area, not under %.0f%%" $hold_pct $hold_limit]
 }
 
-# The repair and ECO logs say how many hold buffers each step added; later
-# steps can size or remove some, so the count in the layout may be lower.
+# The repair and ECO logs give the number of hold buffers each step added.
+# Later steps can size or remove some, so the count in the layout may be lower.
 if {[info exists ::env(MIX_LOGS)] && $::env(MIX_LOGS) ne ""} {
   set logged 0
   set logs {}

@@ -81,14 +81,15 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 note [format "cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
 
-# The outline was sized for 53% at the first scan netlist; placement repair
+# The outline was sized for 53% at the first scan netlist. Placement repair
 # and the port buffers may add up to 12 points.
 if {$utilization < 0.52 || $utilization > 0.65} {
   fault [format "utilization %.1f%% is outside 52%% to 65%%" [expr {100 * $utilization}]]
 }
 
-# macros: the region table in the west strip, mirrored, three columns of 3,
-# 3 and 2; the staging SRAMs on the south edge, never turned
+# macros
+# The region table is mirrored in three columns of 3, 3 and 2 in the west
+# strip, and the staging SRAMs lie on the south edge, never turned.
 set columns {}
 foreach inst $macros {
   set master [[$inst getMaster] getName]
@@ -144,7 +145,7 @@ foreach inst $macros {
   }
 }
 
-# keep-outs: no standard cell within the row halo of a macro
+# no standard cell within the row halo of a macro
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 set intruders 0
@@ -167,7 +168,7 @@ if {$intruders > 5} {
   fault "[expr {$intruders - 5}] more cells in macro keep-outs"
 }
 
-# pins: side, place along the side, layer
+# pin side, place along the side and layer
 proc side_of {bterm} {
   set box [$bterm getBBox]
   set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
@@ -251,7 +252,7 @@ foreach net [$block getNets] {
   }
 }
 
-# scan: chains of equal length, each in one group, stitched as written
+# scan chains of equal length, each in one group, stitched as written
 proc plain {name} {
   string map {\\ ""} $name
 }

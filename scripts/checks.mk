@@ -9,7 +9,7 @@ CHECK_VARIANT ?= $(if $(wildcard $(CHECK_FLOW_DIR)/results/asap7/mie/eco/6_final
 CHECK_RESULTS ?= $(CHECK_FLOW_DIR)/results/asap7/mie/$(CHECK_VARIANT)
 CHECK_LOGS ?= $(CHECK_FLOW_DIR)/logs/asap7/mie/$(CHECK_VARIANT)
 
-# The final layout by default; CHECK_STAGE=3_place takes the placed design.
+# final layout by default, CHECK_STAGE=3_place for the placed design
 CHECK_STAGE ?= 6_final
 CHECK_DEF ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(CHECK_RESULTS)/$(CHECK_STAGE).v
@@ -37,8 +37,8 @@ CHECK_TARGETS = check-scan check-xstate check-clock check-cell-mix check-utiliza
 
 checks: $(CHECK_TARGETS)
 
-# scan shift through every chain of the netlist, staggered group clocks;
-# SCAN_BREAK=CHAIN:FLOP makes that flop skip its predecessor in a copy
+# scan shift through every chain of the netlist, staggered group clocks
+# SCAN_BREAK=CHAIN:FLOP makes that flop skip its predecessor in a copy.
 SCAN_DIR = $(CHECK_DIR)/scan
 SCAN_BREAK ?=
 check-scan:
@@ -51,9 +51,9 @@ check-scan:
 	  +shifts=$$(cat $(SCAN_DIR)/shifts),$(SCAN_DIR)/sim.log) || (tail -20 $(SCAN_DIR)/sim.log; exit 1)
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py judge --prepared $(SCAN_DIR) --log $(SCAN_DIR)/sim.log
 
-# control outputs known after reset, from an all-unknown start, on the RTL,
-# the synthesized netlist and the layout's; XSTATE_PATCH applies a patch to
-# a copy of the RTL
+# control outputs known after reset from an all-unknown start, on the RTL,
+# the synthesized netlist and the layout's netlist
+# XSTATE_PATCH applies a patch to a copy of the RTL.
 XSTATE_DIR = $(CHECK_DIR)/xstate
 XSTATE_PATCH ?=
 XSTATE_NETLIST ?= $(CHECK_SYNTH_NETLIST)
@@ -95,7 +95,7 @@ check-cell-mix:
 	$(call check_openroad,MIX_DEF=$(CHECK_DEF) MIX_LOGS='$(sort $(CHECK_LOGS) $(CHECK_FLOW_DIR)/logs/asap7/mie/base)',scripts/cell_mix.tcl) > $(MIX_DIR)/mix.log 2>&1; \
 	  status=$$?; grep -E "^(mix|FAULT|cell mix)|rror" $(MIX_DIR)/mix.log; test $$status -eq 0
 
-# utilization as the plan counts it, at the placed design and the final one
+# utilization as cells and macros over the core, placed and final
 UTIL_DIR = $(CHECK_DIR)/utilization
 check-utilization:
 	mkdir -p $(UTIL_DIR)
@@ -106,8 +106,9 @@ check-utilization:
 	  > $(UTIL_DIR)/final.log 2>&1; status=$$?; \
 	  grep -E "^(util|FAULT)|rror" $(UTIL_DIR)/final.log; test $$status -eq 0
 
-# static drop per rail at 1.25 times full load and in shift, from the bumps;
-# IR_LOAD_SCALE=4 has every cell draw four times its power, which must fail
+# static drop per rail from the bumps, at 1.25 times full load and in shift
+# IR_LOAD_SCALE=4 has every cell draw four times its power, and the check
+# must then fail.
 IR_DIR = $(CHECK_DIR)/ir
 IR_CASES = full shift
 IR_LOAD_SCALE ?= 1
@@ -125,7 +126,7 @@ check-ir:
 # whose closing 20,000 cycles keep every MAC slot busy with demand beside a
 # sweep. Verilator stands in for the simulator, which gave no result on this
 # run within 15 minutes. The layout netlist did not build in Verilator within
-# 15 minutes either, so the run is on the RTL: the toggle counts of its
+# 15 minutes either, so the run is on the RTL. The toggle counts of its
 # registers, SRAM outputs and ports over the window are mapped onto the layout
 # netlist, and the timer propagates the rest. Signals wider than 256 bits (the
 # MAC states, the 512-bit lines) have no counters, since counting them slowed
@@ -168,9 +169,10 @@ ir-maps:
 	  --vdd $(IR_DIR)/shift/VDD.csv --vss $(IR_DIR)/shift/VSS.csv --def $(CHECK_DEF) \
 	  --out $(CHECKS_ROOT)/doc/images/ir_shift.png
 
-# the hand-off views read back in fresh sessions: the abstract and both
-# timing models with the block as a macro in a small top, and the netlist
-# with each mode's constraints; any warning fails. VIEWS_DIR names the folder.
+# hand-off views read back in fresh sessions
+# The abstract and both timing models are read with the block as a macro in a
+# small top, and the netlist with each mode's constraints. Any warning fails
+# the check. VIEWS_DIR names the folder of the views.
 VIEWS_DIR ?= $(CHECKS_ROOT)/build/views
 VIEWS_CHECK_DIR = $(CHECK_DIR)/views
 VIEWS_CHECK_STEPS = macro func shift capture

@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 # A clock gate whose enable or test enable is held at one passes no rising
 # edge in this timer, so the mode's case analysis comes off test_mode and
 # scan_en. The ring registers then see both clocks through the test clock
-# mux: func leaves them out, and shift drops clk_ring, which no register
+# mux, so func leaves them out and shift drops clk_ring, which no register
 # takes in test mode.
 unset_case_analysis [get_ports {test_mode scan_en}]
 if {$mode eq "shift"} {
@@ -58,8 +58,8 @@ proc arrival {pin} {
   return $value
 }
 
-# A built tree ends in leaf nets of a cluster's size; the placed design has
-# one net from each group gate to thousands of sinks.
+# A built tree ends in leaf nets of a cluster's size, while the placed design
+# has one net from each group gate to thousands of sinks.
 set widest 0
 set widest_net ""
 foreach net [[ord::get_db_block] getNets] {

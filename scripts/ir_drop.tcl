@@ -79,7 +79,7 @@ proc hold_to_cycle_rate {} {
   return [llength $over]
 }
 
-# Full load: one line enters the MAC every four cycles and both pipeline
+# At full load one line enters the MAC every four cycles and both pipeline
 # stages take a new state every cycle, so a MAC register toggles half the
 # time, and every register and bus bit on the line's path a quarter of
 # that. Keys, the ring, the fault log and the resets hold still.
@@ -207,10 +207,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "ir: %d SRAMs add %.1f mW" $macro_count [expr {1e3 * $macro_power}]]
 
-# Bumps: a 50 um checkerboard from 25 um inside the lower-left corner, VDD
-# first, each a 20 um pad over the M9 straps of its own net. Only bumps
-# centred over the die count, although a pad next to the edge may reach over
-# it, since what the chip joins there is not this block's to claim.
+# The bumps lie on a 50 um checkerboard from 25 um inside the lower-left
+# corner, VDD first, each a 20 um pad over the M9 straps of its own net.
+# Only bumps centred over the die count, although a pad next to the edge may
+# reach over it, since what the chip joins there is not this block's to claim.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]

@@ -115,7 +115,7 @@ def main():
                f"({LIMIT_PCT:.0f}% of {SUPPLY} V)")
     print(f"ir map: {args.out}: {caption}")
 
-    # caption above the picture, where the converter is there
+    # caption above the picture, if magick is installed
     converter = shutil.which("magick")
     if converter:
         subprocess.run([converter, args.out, "-background", "white", "-gravity", "north", "-splice", "0x22",

@@ -14,7 +14,7 @@ def plain(name):
 
 
 class Netlist:
-    """Flat structural Verilog as the router writes it: one module, cells and assigns."""
+    """Flat structural Verilog as the router writes it, one module of cells and assigns."""
 
     def __init__(self, path):
         self.path = path

@@ -15,8 +15,8 @@ proc need_file {path} {
   }
 }
 
-# Liberty of one corner: slow (SS), typical (TT) or fast (FF), every
-# threshold, and the SRAMs' only view
+# Liberty of one corner (slow SS, typical TT or fast FF) at every threshold,
+# with the SRAMs' only view
 proc read_corner_libraries {corner} {
   set code [dict get {slow SS typical TT fast FF} $corner]
   set lib_dir $::platform/lib/NLDM

@@ -117,8 +117,10 @@ def port_net(netlist, port):
 
 
 def kit_models(kit_dir, out_path):
-    """One model file for every threshold: the kit ships the RVT models only, and the
-    other thresholds have the same function under another suffix."""
+    """One model file for every threshold.
+
+    The kit ships the RVT models only, and the other thresholds have the same
+    function under another suffix."""
     primitives = {}
     modules = []
     for name in KIT_FILES:

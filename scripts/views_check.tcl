@@ -66,7 +66,7 @@ if {$step eq "macro"} {
     check_fault "mie.lef is a [$master getType] of [$master getWidth] x [$master getHeight], the die [expr {$ux - $lx}] x [expr {$uy - $ly}] at $def_units a micron"
   }
 
-  # Signal pins on the edges and layers of the integration note's table.
+  # signal pins on the edges and layers of the integration note's table
   set sides {
     south {mc_*}
     north {ee_* clk_core}
@@ -110,8 +110,9 @@ if {$step eq "macro"} {
     }
   }
 
-  # VDD and VSS on M9 under every bump: a 50 um checkerboard from 25 um
-  # inside the lower-left corner, VDD first, 20 um pads
+  # VDD and VSS on M9 under every bump
+  # The bumps are 20 um pads on a 50 um checkerboard from 25 um inside the
+  # lower-left corner, VDD first.
   set pitch 50.0
   set start 25.0
   set half_pad 10.0
