@@ -416,6 +416,17 @@ module mie_write_path (
     assign wait_busy[i] = wait_state[i] != FREE;
   end
 
+  // When a refresh ends, the writes that waited for it are tried before the
+  // queue goes on, so that a later wrap cannot start the next refresh first.
+  logic [WAITS-1:0] wait_due;
+  logic             retry_due;
+
+  for (genvar i = 0; i < WAITS; i++) begin : g_due
+    assign wait_due[i] = wait_state[i] == WAITING && wait_released[i] && !wait_behind[i];
+  end
+
+  assign retry_due = (refresh_ended && write_waiting) || |wait_due;
+
   // refresh request probe
   logic probe_match;
   logic output_demand;
@@ -458,9 +469,11 @@ module mie_write_path (
   assign exhausted = wraps && expected_epoch == 24'hFFFFFF;
 
   // A write from the queue waits behind every write of its line in the wait
-  // buffer. A write from the wait buffer has none ahead when it is tried.
+  // buffer, and behind the writes still to be tried at a refresh end, since
+  // one granted just before the end is decided after it. A write from the
+  // wait buffer has none ahead when it is tried.
   always_comb begin
-    order_hold = 1'b0;
+    order_hold = !modify_index[2] && retry_due;
     for (int i = 0; i < WAITS; i++) begin
       if (!modify_index[2] && wait_busy[i] && wait_addr[i][24:0] == modify_addr[24:0]) begin
         order_hold = 1'b1;
@@ -557,16 +570,6 @@ module mie_write_path (
     end
   end
 
-  // When a refresh ends, the writes that waited for it are tried before the
-  // queue goes on, so that a later wrap cannot start the next refresh first.
-  logic [WAITS-1:0] wait_due;
-  logic             retry_due;
-
-  for (genvar i = 0; i < WAITS; i++) begin : g_due
-    assign wait_due[i] = wait_state[i] == WAITING && wait_released[i] && !wait_behind[i];
-  end
-
-  assign retry_due = refresh_ended || |wait_due;
   assign issue_ready = issue_open && entry_inside[issue_index] && entry_state[issue_index] == QUEUED && wait_free
                     && !retry_due;
   assign issue_skip = issue_open && !entry_inside[issue_index];
