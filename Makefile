@@ -36,12 +36,14 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# The sign-off run and the project's own checks of the same layout both run,
-# and either failing fails the target.
+# The sign-off run and the project's own checks of the same layout run side
+# by side, and either failing fails the target.
 signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/mie; status=$$?; \
-	  $(MAKE) --no-print-directory checks; checks=$$?; \
-	  test $$status -eq 0 && test $$checks -eq 0
+	mkdir -p build/checks
+	$(MAKE) --no-print-directory checks > build/checks/checks.log 2>&1 & checks=$$!; \
+	  $(SIGNOFF) run $(CONFIG) --out build/signoff/mie; status=$$?; \
+	  wait $$checks; checks_status=$$?; cat build/checks/checks.log; \
+	  test $$status -eq 0 && test $$checks_status -eq 0
 
 clean:
 	rm -rf build/syn build/flow build/signoff
