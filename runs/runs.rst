@@ -188,6 +188,48 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      - 0
      - 13,391
+   * - ``flow_wb/mesh16``
+     - GDS and ECO, RTL with the wait buffer before its refresh-end fix,
+       1.6 um mesh
+     - +80.3
+     - 0
+     - +6.8
+     -
+     - 0
+     - 15,158
+   * - ``flow_wb/slack1``
+     - sign-off slack and electrical checks of ``mesh16``
+     - met
+     -
+     - met
+     -
+     -
+     - 15,158
+   * - ``flow_wb/mesh20``
+     - GDS and ECO, same RTL, 2.0 um mesh
+     - +17.4
+     - 0
+     - +6.6
+     -
+     - 0
+     - 15,167
+   * - ``flow_wb/whole1``
+     - whole sign-off of ``mesh20`` (shakedown, RTL before the fix),
+       stopped in the audits
+     - met
+     -
+     - met
+     -
+     - 0
+     - 15,167
+   * - ``flow``
+     - GDS and ECO (no endpoint to mend), final RTL, 2.0 um mesh
+     - +53.1
+     - 0
+     - +2.0
+     -
+     - 0
+     - 15,124
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -496,3 +538,165 @@ checks passed. Its ``record`` check wrote the 16 figures to
 ``signoff3``: setup slack +73.9 ps (``func`` at SS), hold slack +3.3 ps
 (``capture`` at FF), 13,391 um² of cells, 69.8 mW and 1,031,760 um of wire. The
 excerpt is ``runs/signoff/signoff4.txt``.
+
+Wait buffer and window compare (``flow_wb``, ``flow``)
+------------------------------------------------------
+
+Design review rows 18 and 19 called for a change of the frozen RTL: a
+waiting write no longer holds the write port, and a demand return of a
+window line is compared with the sweep's copy. Both are changes after the
+freeze for a review reason. The RTL was written after the message model had
+been checked with the wait buffer and then with the window compare. The
+layout keeps the frozen outline, pin sides, macro places and tree, and only
+the mesh changed, for the cause below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen RTL (``3fc7de0``)
+     - with the wait buffer
+   * - cells at synthesis
+     - 60,496
+     - 69,371
+   * - flops
+     - 18,833
+     - 21,373
+   * - first scan netlist over the frozen core
+     - 52.9%
+     - 57.4%
+   * - placed utilization
+     - 54.9%
+     - 59.5%
+   * - final cells and area
+     - 77,516, 13,391 um²
+     - 87,604, 15,124 um²
+   * - SLVT share, hold buffers
+     - 7.1%, 3.97%
+     - 6.7%, 3.77%
+
+The first layout of the change (``flow_wb/mesh16``) met timing at sign-off
+(``flow_wb/slack1``: the slack and electrical checks passed in every mode),
+but the own IR check failed at 1.25 times full load::
+
+  ir: full VDD worst drop 19.48 mV, 2.78% of 0.70 V over 202137 pins (limit 3.0%)
+  ir: full VSS worst drop 22.71 mV, 3.24% of 0.70 V over 202137 pins (limit 3.0%)
+  FAULT: full drop on VSS is 3.24%, over 3.0%
+
+The map put the worst VSS drop in the northeast corner, among the
+north-edge input buffers, 50 to 85 um from the two nearest VSS bumps. The
+drop there was 22.7 mV against about 5 mV beside a bump, so most of it
+arose in the mesh between the bumps. Its straps went from 1.6 um to 2.0 um, the widest that the layers
+take (``PDN-0107`` refused 2.4 um). On the same netlist (``flow_wb/mesh20``)
+the drop fell to 2.21% on VDD and 2.74% on VSS, and in shift to 0.82% and
+1.23%. The same flow at four and at eight threads gave the same DEF.
+
+A whole sign-off run of ``mesh20`` (``flow_wb/whole1``, on the RTL before
+the fix below) served as a shakedown of the layout. It passed 21 checks,
+drc, lvs, gatesim, ir, equivalence and crossings among them. Its mutants
+check failed at 24 of 30 on the bench of that time, before the two tests
+that now catch survivors 7 and 23. It was stopped during the audits of the
+clock, constraint and exception checks once its RTL was superseded. The bench's refresh-end check then found that a wrap granted just
+before a refresh ended was decided just after it and started the next
+refresh ahead of two older waiting wraps. The write path now holds such a
+write in the wait buffer behind them. The final flow on that RTL
+(``flow``) found no endpoint within 3 ps of a hold miss for its ECO. Its
+own checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock, func, slow corner
+     - 273.7 to 313.2 ps of insertion, 39.6 ps of skew (flops alone 278.6
+       to 313.2 ps)
+   * - clock, func, fast corner
+     - 175.9 to 205.9 ps, 30.0 ps
+   * - shift groups against their slots
+     - −25.9 to +15.1 ps over both corners
+   * - IR at 1.25 times full load
+     - VDD 2.28%, VSS 2.99% (vectorless 37.8 mW, simulated 32.7 mW, the
+       vectorless figure used)
+   * - IR in shift
+     - VDD 0.82%, VSS 1.23%
+   * - scan shift, reset states
+     - 16 chains of 1,335 or 1,336 flops, pass; every control output known
+   * - cell mix, utilization
+     - SLVT 6.7%, hold buffers 3.77%; placed 59.5%, final 61.5%
+
+The VSS drop of the final layout is 0.01 points under the limit, higher
+than that of ``mesh20`` because the fix moved the placement. Its worst
+point is the clock root buffer at the northeast corner. No further change
+was made to the grid, and this margin is listed as open. The simulated
+activity comes from the RTL over the closing 20,000 cycles of the bench's
+refresh run, with every MAC slot busy, and covers 9,313 of the 21,373
+flops, since registers wider than 256 bits have no toggle counters, so
+that figure is a lower estimate. The utilization check now holds the core
+to the frozen outline and was seen to fail on the placed DEF of
+``flow_be``, whose core is 43,631 um².
+
+The sign-off baseline in ``runs/signoff.csv`` was renewed from three
+partial runs with ``--record`` on the layout of ``flow``
+(``flow/record2``: design, size, structure, routing, power, slack,
+constraints and exceptions, 92 minutes; ``flow/record_bench``: the bench;
+``flow/record_place``: placement, grid and macros). Every check in them
+passed. Each figure that moved, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - now
+     - cause
+   * - ``synth_cells``
+     - 60,496
+     - 69,361
+     - the wait buffer's four entries, their compares and multiplexers, and
+       the window compare's 64 slot flags
+   * - ``cell_area_um2``
+     - 13,391.1
+     - 15,123.7
+     - the same cells, with their share of the tree and repair
+   * - ``timed_endpoints``
+     - 118,415
+     - 133,734
+     - 2,540 more flops and their clock gates in every mode
+   * - ``excepted_endpoints``
+     - 1,368
+     - 1,312
+     - not traced; the eight exceptions and their reasons are unchanged,
+       and the endpoints that they reach fell by 56
+   * - ``wire_length_um``
+     - 1,031,760
+     - 1,089,290
+     - more cells on the same outline
+   * - ``power_mw``
+     - 69.78
+     - 70.28
+     - the workload runs no refresh, so no write waits and the wait entries
+       stay clock-gated; the rise of 0.7% was not broken down further
+   * - ``setup_slack_ns``
+     - 0.0739
+     - 0.0667
+     - the larger netlist placed on the same outline; worst path in
+       ``func`` at the slow corner, not traced further
+   * - ``hold_slack_ns``
+     - 0.0033
+     - 0.0048
+     - the same; worst in ``func``, ``shift`` and ``capture`` at the fast
+       corner
+   * - ``bench_wrap_stall_cycles``
+     - 2,766
+     - 11
+     - later writes now pass the waiting wrap, so ``ee_wr`` waits only for
+       the write queue to take the next write
+   * - ``bench_wrap_review_*``, ``bench_hot_page_*``, ``bench_wrap_overlap_*``
+     - none
+     - nine figures
+     - new phases of ``wrap_pair`` and the new run ``wrap_overlap``
+
+The figures of ``bench_wrap_overlap_five_hold_cycles`` (283,894) and
+``six_hold_cycles`` (425,926) lie under the plan's bounds of 289,517 and
+436,954 cycles, which the run checks.

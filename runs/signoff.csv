@@ -1,17 +1,26 @@
 name,figure,value
+mie,bench_hot_page_full_cycles,1980
+mie,bench_hot_page_write_rate_gbps,4.783
 mie,bench_read_verify_latency_cycles,14
 mie,bench_throughput_gbps,13.607
-mie,bench_wrap_stall_cycles,2766
-mie,cell_area_um2,13391.1
+mie,bench_wrap_overlap_five_hold_cycles,283894
+mie,bench_wrap_overlap_full_stall_cycles,3053
+mie,bench_wrap_overlap_six_hold_cycles,425926
+mie,bench_wrap_overlap_stall_cycles,20
+mie,bench_wrap_overlap_write_rate_gbps,5.111
+mie,bench_wrap_review_stall_cycles,15
+mie,bench_wrap_review_write_rate_gbps,5.098
+mie,bench_wrap_stall_cycles,11
+mie,cell_area_um2,15123.7
 mie,core_area_um2,38756
 mie,die_area_um2,40510.2
-mie,excepted_endpoints,1368
+mie,excepted_endpoints,1312
 mie,exceptions,8
-mie,hold_slack_ns,0.003295
+mie,hold_slack_ns,0.004848
 mie,max_delays_ns,7.426
 mie,period_ns,1.176
-mie,power_mw,69.7784
-mie,setup_slack_ns,0.073913
-mie,synth_cells,60496
-mie,timed_endpoints,118415
-mie,wire_length_um,1.03176e+06
+mie,power_mw,70.2817
+mie,setup_slack_ns,0.066691
+mie,synth_cells,69361
+mie,timed_endpoints,133734
+mie,wire_length_um,1.08929e+06
