@@ -106,9 +106,10 @@ Power
 ``VDD`` and ``VSS`` arrive from bumps on a 50 um grid over the block,
 alternating in a checkerboard, with the grid aligned 25 um inside the die's
 lower-left corner and each bump feeding the M9 straps under its 20 um pad.
-The block's own static drop uses most of the 3% budget: 2.69% on ``VDD``
-and 2.87% on ``VSS`` at 1.25 times full-load power, and 0.88% and 1.38% in
-shift (``make check-ir`` on the layout of ``make signoff``, typical corner). Drop in the
+The block's own static drop uses almost all of the 3% budget: 2.28% on
+``VDD`` and 2.99% on ``VSS`` at 1.25 times full-load power, worst near the
+clock entry in the northeast corner, and 0.82% and 1.23% in shift
+(``make check-ir`` in the release 1.0 run, typical corner). Drop in the
 package and the chip's bumps adds to these.
 
 Clocks and port timing
@@ -116,9 +117,9 @@ Clocks and port timing
 
 ``clk_core`` (850 MHz in ``func``) enters at the northeast corner and
 ``clk_ring`` (100 MHz, asynchronous) on the west edge. On the layout of
-``make signoff`` the tree reaches the ``clk_core`` registers and SRAMs 271.8
-to 300.0 ps after the pin at the slow corner (28.3 ps of skew) and 177.6 to
-198.4 ps at the fast corner (20.8 ps). The chip's tree to the memory
+the release 1.0 run the tree reaches the ``clk_core`` registers and SRAMs
+273.7 to 313.2 ps after the pin at the slow corner (39.6 ps of skew) and
+175.9 to 205.9 ps at the fast corner (30.0 ps). The chip's tree to the memory
 controller and the encryption engine must be balanced to these.
 
 Every port budget counts from the mean clock arrival at the block's
@@ -214,5 +215,5 @@ line, each with the polarity of the data at its scan input (``true`` or
 ``inverted``), since the kit's scan flop has only an inverting output.
 ``scan_groups.txt`` lists, for each group gate, the clock sinks that its
 subtree drives (register clock gates, flops and SRAM clocks), each with the
-number of flops behind it and the group that the RTL gave it. Chains are 1,176 or 1,177 flops long and
+number of flops behind it and the group that the RTL gave it. Chains are 1,335 or 1,336 flops long and
 none crosses groups, so none has a lockup latch.

@@ -246,8 +246,9 @@ in a second region. Writes of window lines also take entries, but each for at
 most about 2,000 cycles. That gives four entries. An entry holds the line's
 data, address, counter, tag field, wrap flag and state in 612 flops, so the
 buffer adds 2,448 scan flops (about 900 um²) and wider multiplexers on the
-modify and output paths. The first synthesis of the change gave 1,350 um² more
-cells and 1,553 um² of scan twins in all, 56.8% of the frozen core.
+modify and output paths. With the window compare as well, the netlist has
+69,361 cells and 21,373 flops (60,496 and 18,833 at the freeze), and its
+scan netlist fills 57.4% of the frozen core, against 52.9% at the freeze.
 
 While four writes wait, the next write is not decided and the write queue
 fills behind it, so ``ee_wr`` stops. The port then takes one write each time an

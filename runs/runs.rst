@@ -230,6 +230,23 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      - 0
      - 15,124
+   * - ``flow/record2``
+     - partial sign-off of ``flow`` with ``--record``, every check passed
+     - +66.7
+     -
+     - +4.8
+     -
+     -
+     - 15,124
+   * - ``release``
+     - ``make signoff`` from a fresh clone of ``a947f80``, stopped by the
+       session's end before its verdict
+     - met
+     -
+     - met
+     -
+     -
+     - 15,124
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -700,3 +717,15 @@ passed. Each figure that moved, and why:
 The figures of ``bench_wrap_overlap_five_hold_cycles`` (283,894) and
 ``six_hold_cycles`` (425,926) lie under the plan's bounds of 289,517 and
 436,954 cycles, which the run checks.
+
+A whole run of ``make signoff`` from a fresh clone of commit ``a947f80``,
+with an empty build folder (``release``), rebuilt the layout of ``flow``
+with the same DEF, and the project's own checks, which now run beside the
+sign-off, passed on it with the figures above. Its sign-off run passed 24
+checks and found 4 not applicable in its first 36 minutes, slack, ir, lvs,
+equivalence, crossings, bench and coverage among them. The session ended
+while the audits of the clock, constraint and exception checks, gatesim,
+drc and mutants were still running, so the run gave no verdict and its
+``record`` check did not compare the renewed baseline. The excerpt is
+``runs/signoff/release_partial.txt``. A whole run without ``--record`` is
+still to be made, and release 1.0 waits for it.
