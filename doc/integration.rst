@@ -109,8 +109,8 @@ lower-left corner and each bump feeding the M9 straps under its 20 um pad.
 The block's own static drop uses almost all of the 3% budget: 2.28% on
 ``VDD`` and 2.99% on ``VSS`` at 1.25 times full-load power, worst near the
 clock entry in the northeast corner, and 0.82% and 1.23% in shift
-(``make check-ir`` in the run of ``make signoff`` from a fresh clone of
-commit ``a947f80``, typical corner). Drop in the package and the chip's
+(``make check-ir`` in the release 1.0 run of ``make signoff``, from a fresh
+clone of commit ``5179864``, typical corner). Drop in the package and the chip's
 bumps adds to these, and the block leaves none of the 3% to them.
 
 Clocks and port timing
@@ -118,8 +118,8 @@ Clocks and port timing
 
 ``clk_core`` (850 MHz in ``func``) enters at the northeast corner and
 ``clk_ring`` (100 MHz, asynchronous) on the west edge. On the layout of
-the run of ``make signoff`` from a fresh clone of commit ``a947f80``, the
-tree reaches the ``clk_core`` registers and SRAMs 273.7 to 313.2 ps after
+the release 1.0 run of ``make signoff`` (a fresh clone of commit
+``5179864``), the tree reaches the ``clk_core`` registers and SRAMs 273.7 to 313.2 ps after
 the pin at the slow corner (39.6 ps of skew) and 175.9 to 205.9 ps at the
 fast corner (30.0 ps). The chip's tree to the memory controller and the
 encryption engine must be balanced to these.

@@ -238,7 +238,7 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      -
      - 15,124
-   * - ``release``
+   * - ``release_partial``
      - ``make signoff`` from a fresh clone of ``a947f80``, stopped by the
        session's end before its verdict
      - met
@@ -246,6 +246,15 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      - met
      -
      -
+     - 15,124
+   * - ``release``
+     - release 1.0, ``make signoff`` from a fresh clone of ``5179864``,
+       ``SIGNOFF PASS`` against the baseline of ``a947f80``
+     - +66.7
+     -
+     - +4.8
+     -
+     - 0
      - 15,124
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
@@ -719,7 +728,7 @@ The figures of ``bench_wrap_overlap_five_hold_cycles`` (283,894) and
 436,954 cycles, which the run checks.
 
 A whole run of ``make signoff`` from a fresh clone of commit ``a947f80``,
-with an empty build folder (``release``), rebuilt the layout of ``flow``
+with an empty build folder (``release_partial``), rebuilt the layout of ``flow``
 with the same DEF, and the project's own checks, which now run beside the
 sign-off, passed on it with the figures above. Its sign-off run passed 24
 checks and found 4 not applicable in its first 36 minutes, slack, ir, lvs,
@@ -727,5 +736,32 @@ equivalence, crossings, bench and coverage among them. The session ended
 while the audits of the clock, constraint and exception checks, gatesim,
 drc and mutants were still running, so the run gave no verdict and its
 ``record`` check did not compare the renewed baseline. The excerpt is
-``runs/signoff/release_partial.txt``. A whole run without ``--record`` is
-still to be made, and release 1.0 waits for it.
+``runs/signoff/release_partial.txt``.
+
+Release 1.0 (``release``)
+-------------------------
+
+Release 1.0 was built by ``make signoff`` in a fresh clone of commit
+``5179864`` with an empty build folder, followed by ``make views`` and
+``make views-check`` in the same clone. The flow rebuilt the layout of
+``flow`` with the same DEF (SHA-1 ``5dfbeef3``), and the whole run took
+2 h 17 min at four threads, 8.7 GB at its peak. The sign-off run passed
+every check in every mode and compared its figures with the baseline of
+``a947f80``::
+
+  PASS  gatesim      24 of 24 items passed, 4939 s
+  PASS  drc          3 of 3 items passed, 5662 s
+  PASS  mutants      2 of 2 items passed, 6483 s
+  PASS  exceptions   3 of 3 items passed, 7328 s
+  PASS  clocks       27 of 27 items passed, 7329 s
+  PASS  constrained  26 of 26 items passed, 7330 s
+  PASS  sdc          30 of 30 items passed, 7333 s
+  PASS  record       27 of 27 items passed, 0 s
+  SIGNOFF PASS mie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``flow/record2`` and the own checks gave the
+figures of ``release_partial``, so the table of the previous section holds
+for the release. The mutants check caught 26 of 30 (86.7%, at least 85%
+required) with survivors 5, 9, 21 and 30, and 19 of 20 in control logic
+with survivor 101. The excerpt is ``runs/signoff/release.txt``.
+
