@@ -765,3 +765,48 @@ for the release. The mutants check caught 26 of 30 (86.7%, at least 85%
 required) with survivors 5, 9, 21 and 30, and 19 of 20 in control logic
 with survivor 101. The excerpt is ``runs/signoff/release.txt``.
 
+
+Bench after the release (``record_bench2``)
+-------------------------------------------
+
+Two phases of ``wrap_overlap`` were added after the release to catch
+mutants 30 and 101, which survived the release run. In the held sweep,
+window writes of three lines and two wraps of other regions fill the wait
+buffer so that it holds the wraps against their order of arrival, and the
+older wrap must start the next refresh. At the end of refresh 6 a wrap of
+the region that refresh 7 sweeps waits behind two wraps that wait again, and
+it must be done within 256 cycles of its line turning new. On copies of the
+RTL with each mutant put in by hand, the first phase failed with "refresh 4
+is of region 1598 line 713, expected the oldest waiting wrap of region 1596
+line 700" and the second with "the write of 3d9082e9 was not done within 256
+cycles of its line turning new", and the real RTL passed both. A run of the
+mutants check with the new bench (``mutfix_mut``) caught 27 of 30 and 20 of
+20 in control logic, with survivors 5, 9 and 21.
+
+The bench figures were then recorded again with ``--only design,bench
+--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - ``record_bench2``
+     - cause
+   * - ``bench_wrap_overlap_five_hold_cycles``
+     - 283,894
+     - 283,840
+     - the new phase of the held sweep moves the later refreshes; not
+       traced further, and still under the bound of 289,517
+   * - ``bench_wrap_overlap_six_hold_cycles``
+     - 425,926
+     - 425,869
+     - the same, under the bound of 436,954
+   * - ``bench_wrap_overlap_retry_cycles``
+     - none
+     - 18
+     - new figure of the second phase
+
+The run grew by 230 core cycles, and the twelve runs took 99 s together on
+a loaded machine. The layout and every other sign-off figure are those of
+the release, since the bench is not part of the layout.

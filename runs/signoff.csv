@@ -3,9 +3,10 @@ mie,bench_hot_page_full_cycles,1980
 mie,bench_hot_page_write_rate_gbps,4.783
 mie,bench_read_verify_latency_cycles,14
 mie,bench_throughput_gbps,13.607
-mie,bench_wrap_overlap_five_hold_cycles,283894
+mie,bench_wrap_overlap_five_hold_cycles,283840
 mie,bench_wrap_overlap_full_stall_cycles,3053
-mie,bench_wrap_overlap_six_hold_cycles,425926
+mie,bench_wrap_overlap_retry_cycles,18
+mie,bench_wrap_overlap_six_hold_cycles,425869
 mie,bench_wrap_overlap_stall_cycles,20
 mie,bench_wrap_overlap_write_rate_gbps,5.111
 mie,bench_wrap_review_stall_cycles,15
