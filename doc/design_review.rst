@@ -205,7 +205,8 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        the next is tried. A write whose line is new may go ahead of an
        older one that waits for the end.
      - message model (two waiting wraps at a refresh end) and bench
-       ``wrap_overlap``. The last-epoch case needs 2^24 refreshes and is
+       ``wrap_overlap`` (also with the wait buffer holding two wraps
+       against their order of arrival). The last-epoch case needs 2^24 refreshes and is
        left to the message model, whose epochs end at 2.
    * - 23
      - The protocol model and the refresh section still described a write
