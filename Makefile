@@ -37,13 +37,15 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # The sign-off run and the project's own checks of the same layout run side
-# by side, and either failing fails the target.
+# by side, the drop check after the run whose power table it reads. Any of
+# them failing fails the target.
 signoff:
 	mkdir -p build/checks
-	$(MAKE) --no-print-directory checks > build/checks/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory checks-beside > build/checks/checks.log 2>&1 & checks=$$!; \
 	  $(SIGNOFF) run $(CONFIG) --out build/signoff/mie; status=$$?; \
-	  wait $$checks; checks_status=$$?; cat build/checks/checks.log; \
-	  test $$status -eq 0 && test $$checks_status -eq 0
+	  $(MAKE) --no-print-directory check-ir > build/checks/ir.log 2>&1; ir_status=$$?; \
+	  wait $$checks; checks_status=$$?; cat build/checks/checks.log build/checks/ir.log; \
+	  test $$status -eq 0 && test $$checks_status -eq 0 && test $$ir_status -eq 0
 
 clean:
 	rm -rf build/syn build/flow build/signoff

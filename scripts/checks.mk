@@ -32,10 +32,13 @@ KIT_MODELS = $(CHECK_PLATFORM)/verilog/stdcell
 # $(call check_openroad,SETTINGS,SCRIPT) runs an OpenROAD script from the root
 check_openroad = cd $(CHECKS_ROOT) && env PLATFORM_DIR=$(CHECK_PLATFORM) $(1) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit $(2)
 
+# check-ir reads the sign-off run's power table, so it comes after that run.
 CHECK_TARGETS = check-scan check-xstate check-clock check-cell-mix check-utilization check-ir
-.PHONY: checks $(CHECK_TARGETS) ir-maps
+CHECKS_BESIDE = $(filter-out check-ir,$(CHECK_TARGETS))
+.PHONY: checks checks-beside $(CHECK_TARGETS) ir-maps
 
 checks: $(CHECK_TARGETS)
+checks-beside: $(CHECKS_BESIDE)
 
 # scan shift through every chain of the netlist, staggered group clocks
 # SCAN_BREAK=CHAIN:FLOP makes that flop skip its predecessor in a copy.
@@ -122,43 +125,11 @@ check-ir:
 	for case in $(IR_CASES); do grep -h -E "^(ir|FAULT)" $(IR_DIR)/$$case.log || echo "FAULT: $$case gave no result"; done; \
 	test $$status -eq 0
 
-# Activity for the full-load case of check-ir, from the bench's refresh run,
-# whose closing 20,000 cycles keep every MAC slot busy with demand beside a
-# sweep. Verilator stands in for the simulator, which gave no result on this
-# run within 15 minutes. The layout netlist did not build in Verilator within
-# 15 minutes either, so the run is on the RTL. The toggle counts of its
-# registers, SRAM outputs and ports over the window are mapped onto the layout
-# netlist, and the timer propagates the rest. Signals wider than 256 bits (the
-# MAC states, the 512-bit lines) have no counters, since counting them slowed
-# the run past 10 minutes.
-ACTIVITY_DIR ?= $(CHECKS_ROOT)/build/activity
-ACTIVITY_SAIF = $(ACTIVITY_DIR)/full_load.saif
-ACTIVITY_BENCH ?= $(CHECKS_ROOT)/tb/mie_tb_pkg.sv $(CHECKS_ROOT)/tb/mie_tb.sv
-ACTIVITY_RUN ?= +test=refresh +seed=1
-ACTIVITY_SCOPE = mie_tb/dut
-VERILATOR ?= verilator
-.PHONY: activity
-activity: $(ACTIVITY_SAIF)
-$(ACTIVITY_SAIF): $(CHECK_NETLIST) $(ACTIVITY_BENCH) $(wildcard $(CHECKS_ROOT)/rtl/*.sv) $(SRAM_MODELS) \
-  $(wildcard $(CHECKS_ROOT)/scripts/activity*)
-	rm -rf $(ACTIVITY_DIR)/sim $@
-	mkdir -p $(ACTIVITY_DIR)/sim
-	cd $(CHECKS_ROOT) && timeout $(CHECK_TIMEOUT) $(VERILATOR) --binary --timing --coverage-toggle \
-	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module mie_tb -Mdir $(ACTIVITY_DIR)/sim -o bench \
-	  --output-split 20000 --output-split-cfuncs 500 -j $(CHECK_THREADS) -CFLAGS -O0 \
-	  scripts/activity.vlt scripts/activity_cells.sv rtl/*.sv $(SRAM_MODELS) $(ACTIVITY_BENCH) \
-	  scripts/activity_window.sv > $(ACTIVITY_DIR)/sim/build.log 2>&1 || (grep -A3 %Error $(ACTIVITY_DIR)/sim/build.log; exit 1)
-	timeout 600 $(ACTIVITY_DIR)/sim/bench $(ACTIVITY_RUN) +verilator+coverage+file+$(ACTIVITY_DIR)/sim/toggles.dat \
-	  > $(ACTIVITY_DIR)/sim/run.log 2>&1; status=$$?; grep -E "^(activity|demand at)" $(ACTIVITY_DIR)/sim/run.log; \
-	  test $$status -eq 0
-	$(PYTHON) $(CHECKS_ROOT)/scripts/activity.py pins --toggles $(ACTIVITY_DIR)/sim/toggles.dat \
-	  --log $(ACTIVITY_DIR)/sim/run.log --netlist $(CHECK_NETLIST) --scope $(ACTIVITY_SCOPE) --out $@.part
-	$(PYTHON) $(CHECKS_ROOT)/scripts/activity.py judge --log $(ACTIVITY_DIR)/sim/run.log --saif $@.part --period 1.176
-	mv $@.part $@
-
-check-ir: $(ACTIVITY_SAIF)
-check-ir: export IR_ACTIVITY ?= $(ACTIVITY_SAIF)
-check-ir: export IR_ACTIVITY_SCOPE = $(ACTIVITY_SCOPE)
+# The full-load case of check-ir reads the power of every instance from the
+# sign-off power check, which simulates the final netlist over the refresh
+# run's window of saturated demand beside a sweep (signoff/mie.toml, [power]).
+IR_POWER_TABLE ?= $(CHECKS_ROOT)/build/signoff/mie/power/instances.tsv
+check-ir: export IR_POWER_TABLE := $(IR_POWER_TABLE)
 
 # IR maps of both cases from the last check-ir
 ir-maps:

@@ -3,6 +3,9 @@ source [file dirname [info script]]/read_design.tcl
 set case $::env(IR_CASE)
 set out $::env(IR_OUT)
 set limit_pct 3.0
+# The block keeps a tenth of the specification's 3% for the package and the
+# chip's bumps.
+set target_pct 2.7
 file mkdir $out
 
 # The drop is judged at the typical corner, as the sign-off drop check does.
@@ -101,64 +104,103 @@ proc full_load_activity {} {
   set_toggles -input_ports [get_ports scan_in*] 0.0 clk_core
 }
 
-# Full load takes the higher of two activities: the vectorless set above and
-# a simulation with every MAC slot busy (IR_ACTIVITY, a SAIF file, with the
-# netlist's top at IR_ACTIVITY_SCOPE). The check cannot run without it.
-proc clear_activity {} {
-  unset_power_activity -pins [get_pins -of_objects [get_cells *]]
-  unset_power_activity -input_ports [all_inputs]
+# Power of each instance in a simulation of the final netlist, as the
+# sign-off power check writes it (IR_POWER_TABLE). Rows must name exactly the
+# layout's instances and masters. The table's names carry no escapes.
+proc read_power_table {path} {
+  if {$path eq "" || ![file readable $path] || ![file size $path]} {
+    puts "FAULT: no power table in '$path'"
+    puts "check: cannot run"
+    exit 1
+  }
+  set file [open $path]
+  gets $file header
+  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    puts "FAULT: $path has no instance power header"
+    puts "check: cannot run"
+    exit 1
+  }
+  set table [dict create]
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      puts "FAULT: unparsed line in $path: $line"
+      puts "check: cannot run"
+      exit 1
+    }
+    dict set table [lindex $fields 0] [list [lindex $fields 1] [lindex $fields 5]]
+  }
+  close $file
+
+  set watts [dict create]
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\ {}} $name]
+    if {![dict exists $table $plain]} {
+      incr missing
+      continue
+    }
+    lassign [dict get $table $plain] master power
+    if {$master ne [[$inst getMaster] getName]} {
+      puts "FAULT: $path gives $plain as $master, the layout as [[$inst getMaster] getName]"
+      puts "check: cannot run"
+      exit 1
+    }
+    dict set watts $name $power
+    dict unset table $plain
+  }
+  if {$missing || [dict size $table]} {
+    puts "FAULT: $path misses $missing instances of the layout and names [dict size $table] that it lacks"
+    puts "check: cannot run"
+    exit 1
+  }
+  return $watts
+}
+
+# each cell's power from the timer, SRAMs aside
+proc timer_watts {} {
+  set watts [dict create]
+  foreach cell $::cells {
+    if {[get_property $cell liberty_cell] eq ""} continue
+    dict set watts [[sta::sta_to_db_inst $cell] getName] [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+  }
+  return $watts
 }
 
 switch $case {
   full {
+    # Full load takes the higher of the vectorless set above and the final
+    # netlist's simulation with every MAC slot busy.
+    set table_path [env_or IR_POWER_TABLE {}]
+    set table_watts [read_power_table $table_path]
+
     full_load_activity
     set capped [hold_to_cycle_rate]
     set vectorless [cell_power]
     puts [format "ir: full vectorless %.1f mW, %d nets held to half a toggle a cycle" \
       [expr {1e3 * $vectorless}] $capped]
-
-    set activity_file [env_or IR_ACTIVITY {}]
-    set activity_scope [env_or IR_ACTIVITY_SCOPE mie_tb/dut]
-    if {$activity_file eq "" || ![file readable $activity_file] || ![file size $activity_file]} {
-      puts "FAULT: no simulated activity in '$activity_file'"
-      puts "check: cannot run"
-      exit 1
-    }
-    clear_activity
-    if {[catch {read_saif -scope $activity_scope $activity_file} message]} {
-      puts "FAULT: read_saif of $activity_file: $message"
-      puts "check: cannot run"
-      exit 1
-    }
-
-    # The file must match this netlist. Registers wider than the simulator's
-    # toggle counters are not in it, and the timer propagates their activity.
-    set found 0
-    foreach pin $flop_outputs {
-      if {[lindex [get_property $pin activity] 2] eq "saif"} {
-        incr found
+    set simulated 0.0
+    set table_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match fakeram* [[$inst getMaster] getName]]} {
+        dict unset table_watts [$inst getName]
       }
     }
-    puts [format "ir: %s gives %d of %d flop outputs, the timer propagates the rest" \
-      [file tail $activity_file] $found [llength $flop_outputs]]
-    if {!$found} {
-      puts "FAULT: no flop output has activity in $activity_file under $activity_scope"
-      puts "check: cannot run"
-      exit 1
+    dict for {name watts} $table_watts {
+      set simulated [expr {$simulated + $watts}]
+      incr table_cells
     }
-    set capped [hold_to_cycle_rate]
-    set simulated [cell_power]
-    puts [format "ir: full simulated %.1f mW, %d nets held to half a toggle a cycle" \
-      [expr {1e3 * $simulated}] $capped]
+    puts [format "ir: full netlist simulation %.1f mW over %d cells, from %s" \
+      [expr {1e3 * $simulated}] $table_cells $table_path]
 
     if {$simulated >= $vectorless} {
       set power $simulated
-      puts "ir: full uses the simulated activity of [file tail $activity_file]"
+      set cell_watts $table_watts
+      puts "ir: full uses the netlist simulation"
     } else {
-      clear_activity
-      full_load_activity
-      set capped [hold_to_cycle_rate]
-      set power [cell_power]
+      set power $vectorless
+      set cell_watts [timer_watts]
       puts "ir: full uses the vectorless activity"
     }
   }
@@ -172,9 +214,11 @@ switch $case {
     set_toggles -input_ports $static_inputs 0.0 clk_grp0
     set capped [hold_to_cycle_rate]
     set power [cell_power]
+    set cell_watts [timer_watts]
+    puts [format "ir: shift %d nets held to half a toggle a cycle" $capped]
   }
 }
-puts [format "ir: %s cell power %.1f mW, %d nets held to half a toggle a cycle" $case [expr {1e3 * $power}] $capped]
+puts [format "ir: %s cell power %.1f mW" $case [expr {1e3 * $power}]]
 
 # For 1.25 times full load every cell draws 1.25 times its own power.
 # IR_LOAD_SCALE multiplies that again, to see the check fail on a load its
@@ -184,14 +228,10 @@ if {$load_scale != 1.0} {
   puts "ir: cell power scaled by $load_scale as a test of the check"
 }
 set cell_scale [expr {($case eq "full" ? 1.25 : 1.0) * $load_scale}]
-if {$cell_scale != 1.0} {
-  foreach cell $cells {
-    if {[get_property $cell liberty_cell] eq ""} continue
-    set watts [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
-    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power [expr {$cell_scale * $watts}]
-  }
-  puts [format "ir: cells at %.2f times their power, %.1f mW" $cell_scale [expr {1e3 * $cell_scale * $power}]]
+dict for {name watts} $cell_watts {
+  set_pdnsim_inst_power -inst $name -power [expr {$cell_scale * $watts}]
 }
+puts [format "ir: cells at %.2f times their power, %.1f mW" $cell_scale [expr {1e3 * $cell_scale * $power}]]
 
 # SRAM currents
 set macro_watts {fakeram_256x64 0.0015 fakeram7_64x256 0.0025}
@@ -288,10 +328,12 @@ foreach net {VDD VSS} {
     check_fault "$out/$net.csv holds $pins supply pins, fewer than the flops"
   }
   set pct [expr {100.0 * $worst / $supply}]
-  puts [format "ir: %s %s worst drop %.2f mV, %.2f%% of %.2f V over %d pins (limit %.1f%%)" \
-    $case $net [expr {1e3 * $worst}] $pct $supply $pins $limit_pct]
+  puts [format "ir: %s %s worst drop %.2f mV, %.2f%% of %.2f V over %d pins (limit %.1f%%, target %.1f%%)" \
+    $case $net [expr {1e3 * $worst}] $pct $supply $pins $limit_pct $target_pct]
   if {$pct > $limit_pct} {
-    check_fault [format "%s drop on %s is %.2f%%, over %.1f%%" $case $net $pct $limit_pct]
+    check_fault [format "%s drop on %s is %.2f%%, over the limit of %.1f%%" $case $net $pct $limit_pct]
+  } elseif {$pct > $target_pct} {
+    check_fault [format "%s drop on %s is %.2f%%, over the block's target of %.1f%%" $case $net $pct $target_pct]
   }
 }
 

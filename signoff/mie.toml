@@ -70,10 +70,17 @@ from = ["u_ring.core_snapshot"]
 to = ["u_ring.ring_snapshot"]
 reason = "the core's status snapshot is held until its acknowledge, whose synchronized copy gates the ring's capture"
 
+[power]
+# Power and drop at full load: the refresh run's closing window of saturated
+# demand beside a sweep, where every MAC slot is busy. With seed 1 it opens at
+# 366,705 ns and closes at 390,225 ns, and the window keeps clear of both ends.
+workload = "test=refresh"
+from_ns = 367000
+to_ns = 390000
+
 # Bumps on a 50 um checkerboard from 25 um inside the lower-left corner,
 # VDD first. Each feeds the two M9 straps of its net under its 20 um pad,
 # 4 and 8.5 um off the bump centre, at three points each.
-[power]
 sources.VDD = [
   ["M9", 21.0, 17.0], ["M9", 21.0, 25.0], ["M9", 21.0, 33.0],
   ["M9", 33.5, 17.0], ["M9", 33.5, 25.0], ["M9", 33.5, 33.0],
