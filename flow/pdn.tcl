@@ -8,24 +8,22 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Bumps sit on a 50 um checkerboard that starts 25 um inside the die's lower
-# left corner. Each M9 column and M8 row of bumps gets a VDD and a VSS strap,
-# 4 um either side of the bump centre, so both lie under every 20 um pad.
-# Three more pairs lie between bump columns and rows, a pair every 12.5 um,
-# so that no M7 strap carries current far to the mesh and each pad covers
-# two straps of its own net.
+# left corner. M8 rows and M9 columns alternate VDD and VSS straps 3.125 um
+# apart, eight to each 25 um, so that every 20 um pad covers three straps of
+# its own net and the bump centre lies between a VDD and a VSS strap.
+# The straps are 2 um wide, the most that M8 and M9 take, and their 1.125 um
+# gaps keep the 1 um spacing that the layers need beside such wide wires.
+# With a pair of straps every 12.5 um the mesh carried about 60% of the drop
+# at full load, and VSS reached 2.99% under the northeast corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set mesh_pitch 25.0
 set bump_start 25.0
-# M8 and M9 take straps of 2 um at most. At 1.6 um, the wait buffer's cells
-# in the northeast drew VSS 3.24% down at 1.25 times full load there.
 set mesh_width 2.0
-set pair_half 4.0
-set mesh_x_offset [expr {$bump_start - ([$core xMin] - [$die xMin]) / double($dbu) - $pair_half}]
-set mesh_y_offset [expr {$bump_start - ([$core yMin] - [$die yMin]) / double($dbu) - $pair_half}]
-set mesh_spacing [expr {2 * $pair_half - $mesh_width}]
+set mesh_step 3.125
+set mesh_x_offset [expr {fmod($bump_start - $mesh_step / 2 - ([$core xMin] - [$die xMin]) / double($dbu), 2 * $mesh_step)}]
+set mesh_y_offset [expr {fmod($bump_start - $mesh_step / 2 - ([$core yMin] - [$die yMin]) / double($dbu), 2 * $mesh_step)}]
 
 # core grid, where a strap's offset is to its centre line
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
@@ -34,14 +32,10 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.0}
-# A pair takes 16 um at the least, so the pairs a half pitch between come
-# as a second set of straps.
-foreach shift {0 0.5} {
-  add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset [expr {fmod($mesh_y_offset + $shift * $mesh_pitch, $mesh_pitch)}] -starts_with POWER -extend_to_boundary
-  add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset [expr {fmod($mesh_x_offset + $shift * $mesh_pitch, $mesh_pitch)}] -starts_with POWER -extend_to_boundary
-}
+add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing [expr {$mesh_step - $mesh_width}] \
+  -pitch [expr {2 * $mesh_step}] -offset $mesh_y_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing [expr {$mesh_step - $mesh_width}] \
+  -pitch [expr {2 * $mesh_step}] -offset $mesh_x_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
