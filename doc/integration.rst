@@ -105,23 +105,25 @@ Power
 
 ``VDD`` and ``VSS`` arrive from bumps on a 50 um grid over the block,
 alternating in a checkerboard, with the grid aligned 25 um inside the die's
-lower-left corner and each bump feeding the M9 straps under its 20 um pad.
-The block's own static drop uses almost all of the 3% budget: 2.28% on
-``VDD`` and 2.99% on ``VSS`` at 1.25 times full-load power, worst near the
-clock entry in the northeast corner, and 0.82% and 1.23% in shift
-(``make check-ir`` in the release 1.0 run of ``make signoff``, from a fresh
-clone of commit ``5179864``, typical corner). Drop in the package and the chip's
-bumps adds to these, and the block leaves none of the 3% to them.
+lower-left corner and ``VDD`` at that first bump. Each bump must land on the
+M9 straps of its own net under its 20 um pad. The M9 straps run north to
+south, 2 um wide, and alternate ``VDD`` and ``VSS`` every 3.125 um, with a
+``VDD`` strap centred 1.5625 um west of each bump column and a ``VSS`` strap
+1.5625 um east of it. The block's own static drop is 1.42% on ``VDD`` and
+1.74% on ``VSS`` at 1.25 times full-load power, worst at the clock trunk and
+root buffers in the northeast quarter, and 0.93% and 1.04% in shift
+(``make check-ir`` on the layout of run ``flow_mesh``, typical corner). The
+block keeps its drop within 2.7% per rail, so at least 0.3 points of the 3%
+remain for the package and the chip's bumps.
 
 Clocks and port timing
 ----------------------
 
 ``clk_core`` (850 MHz in ``func``) enters at the northeast corner and
-``clk_ring`` (100 MHz, asynchronous) on the west edge. On the layout of
-the release 1.0 run of ``make signoff`` (a fresh clone of commit
-``5179864``), the tree reaches the ``clk_core`` registers and SRAMs 273.7 to 313.2 ps after
-the pin at the slow corner (39.6 ps of skew) and 175.9 to 205.9 ps at the
-fast corner (30.0 ps). The chip's tree to the memory controller and the
+``clk_ring`` (100 MHz, asynchronous) on the west edge. On the layout of run
+``flow_mesh``, the tree reaches the ``clk_core`` registers and SRAMs 282.8 to
+307.9 ps after the pin at the slow corner (25.2 ps of skew) and 184.1 to
+207.4 ps at the fast corner (23.3 ps). The chip's tree to the memory controller and the
 encryption engine must be balanced to these.
 
 Every port budget counts from the mean clock arrival at the block's

@@ -214,11 +214,27 @@ Power
 
 Supply bumps lie on a 50 um grid over the block, VDD and VSS alternating in a
 checkerboard, with the grid aligned 25 um inside the die's lower-left corner.
-Each bump feeds the M9 straps under its 20 um pad. The grid runs M1 rails, M2
-followpins, M5 to M7 straps and an M8/M9 mesh on the bump pitch. Static IR
-must stay within 3% of the supply on each rail at 1.25 times full-load power
-(a check and a re-tag in every slot) and in shift at 50% flop toggle, with
-1.5 mW for each 256x64 SRAM and 2.5 mW for each 64x256 SRAM (17 mW in all).
+Each bump feeds the M9 straps of its net under its 20 um pad. The grid runs
+M1 rails, M2 followpins and M5 to M7 straps, and M8 and M9 carry a mesh in
+which VDD and VSS straps of 2 um alternate every 3.125 um, so that every pad
+covers three straps of its own net. Static IR must stay within 3% of the
+supply on each rail at 1.25 times full-load power (a check and a re-tag in
+every slot) and in shift at 50% flop toggle, with 1.5 mW for each 256x64 SRAM
+and 2.5 mW for each 64x256 SRAM (17 mW in all). The block holds its own drop
+to 2.7% per rail in both cases, so that a tenth of the 3% remains for the
+package and the chip's bumps.
+
+Full-load cell power is the higher of two estimates. The sign-off power check
+simulates the final netlist through the bench's refresh run and counts the
+window from 367,000 to 390,000 ns, where demand reads and writes fill every
+MAC slot beside a sweep. Its table of instance power covers every register
+and clock pin. The vectorless estimate gives each MAC register half a toggle
+a cycle, every other register on the line's path an eighth, the keys, ring
+and fault log none, and no net more than half a toggle a cycle. On the
+layout of run ``flow_mesh`` the simulation gives 29.9 mW of cell power and
+the vectorless estimate 38.5 mW, so the drop check takes the vectorless
+estimate and scales it by 1.25. Shift gives every flop half a toggle at the
+200 MHz group rate, with the SRAMs idle.
 
 Refresh cost
 ------------

@@ -256,6 +256,33 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      - 0
      - 15,124
+   * - ``power_refresh``
+     - sign-off power and ir of the release layout over the refresh run's
+       busy window
+     -
+     -
+     -
+     -
+     -
+     - 15,124
+   * - ``flow_mesh``
+     - GDS and ECO (no endpoint to mend), mesh straps alternating every
+       3.125 um
+     - met
+     -
+     - met
+     -
+     - 0
+     - 15,197
+   * - ``mesh_record``
+     - partial sign-off of ``flow_mesh`` with ``--record``, every check
+       passed
+     - +67.8
+     -
+     - +4.6
+     -
+     -
+     - 15,197
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -810,3 +837,191 @@ The bench figures were then recorded again with ``--only design,bench
 The run grew by 230 core cycles, and the twelve runs took 99 s together on
 a loaded machine. The layout and every other sign-off figure are those of
 the release, since the bench is not part of the layout.
+
+
+Supply mesh and full-load power (``power_refresh``, ``flow_mesh``)
+------------------------------------------------------------------
+
+Release 1.0 left 0.01 points of the 3% drop limit on VSS at 1.25 times full
+load. The block now aims at 2.7% per rail in both cases, so that a tenth of
+the limit remains for the package and the chip's bumps. The limit itself is
+unchanged, and the drop check fails above either figure.
+
+The full-load case took the higher of a vectorless set and an RTL
+simulation that counted 9,313 of the 21,373 flops. The sign-off power check
+now runs the bench's refresh run and counts its window from 367,000 to
+390,000 ns, where demand reads and writes keep every MAC slot busy beside a
+sweep (``[power]`` in ``signoff/mie.toml``). On the release layout
+(``power_refresh``) it annotated every one of the 357,627 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT
+     - ``test=workload``, release
+     - ``test=refresh`` window, ``power_refresh``
+   * - standard cells
+     - 29.1 mW
+     - 29.3 mW
+   * - SRAMs, Liberty and stated
+     - 41.2 mW
+     - 41.2 mW
+   * - ``power_mw``
+     - 70.28
+     - 70.50
+
+The workload run also keeps every slot busy at one line every four cycles,
+so both give nearly the same cell power. The drop check now reads the
+``power/instances.tsv`` of that run in place of the RTL simulation, and
+fails unless the table names exactly the layout's instances with their
+masters. On the release layout it read 29.3 mW from the netlist against
+37.8 mW from the vectorless set, kept the vectorless set, and gave 2.28% and
+2.99% as before. It was seen to fail on an empty table, on a table with one
+row left out, and on a table that gives one flop another master::
+
+  FAULT: no power table in '/tmp/irbad/empty.tsv'
+  FAULT: /tmp/irbad/short.tsv misses 1 instances of the layout and names 0 that it lacks
+  FAULT: /tmp/irbad/master.tsv gives u_core_reset.reset_stage[0]$_DFF_P_ as SDFHx2_ASAP7_75t_R, the layout as SDFHx1_ASAP7_75t_R
+
+The release maps put the worst VSS rise in the top row of the northeast
+corner, at the clock root buffer (``clkbuf_0_clk_core``, 16.5 uW, the
+largest single draw) and the north-edge input buffers, and the worst VDD
+drop at (189, 141) um, where the logic is densest and midway between two
+VDD bumps. Each change below was judged with the drop check at vectorless
+full load on the release cells, with the grid drawn again by a copy of
+``flow/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - release, a pair of straps every 12.5 um
+     - 2.28%
+     - 2.99%
+   * - the same with no resistance in M8 and M9 (diagnosis only)
+     - 0.99%
+     - 1.09%
+   * - lattice centred on the die, from (22.58, 32.62) um
+     - 2.13%
+     - 2.63%
+   * - a VSS strap on M8 along the north edge, where the mesh ends with
+       a VDD strap
+     - not built
+     - not built
+   * - VDD and VSS straps alternating every 3.125 um
+     - 1.40%
+     - 1.79%
+
+With no resistance in M8 and M9 the drop fell to about 1%, so the mesh
+between the bumps carried about 60% of it (9 of 16 mV on VDD and 13 of
+21 mV on VSS). The release mesh gave each net 2 um of every 12.5 um on each
+layer. The north-edge strap could not be drawn within 1 um of the top VDD
+strap, since M8 wires wider than 1 um need 1 um of space (``M8.S.8``), and
+the grid builder left it out. Centring the lattice helped less and would
+have moved the bump map that the chip must match. The mesh now alternates
+VDD and VSS straps of 2 um every 3.125 um, with gaps of 1.125 um, which gives
+each net twice the metal, and every 20 um pad covers three straps of its own
+net. In shift the new mesh gave 0.50% and 0.72% on the release cells. The
+lattice stays 25 um inside the lower-left corner, and
+``scripts/bump_sources.py`` writes the sign-off's source points on the new
+straps.
+
+The flow then ran again from the grid stage (``flow_mesh``). Global
+placement came out the same (HPWL 940,254.14 um), but detailed placement,
+which reads the supply shapes, placed 0.01% more wire (966,774 against
+966,682 um), and the tree, the repairs and routing followed from there. The
+ECO found no endpoint within 3 ps of a hold miss. The own checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release
+     - ``flow_mesh``
+   * - clock, func, slow corner
+     - 273.7 to 313.2 ps, 39.6 ps of skew
+     - 282.8 to 307.9 ps, 25.2 ps
+   * - clock, func, fast corner
+     - 175.9 to 205.9 ps, 30.0 ps
+     - 184.1 to 207.4 ps, 23.3 ps
+   * - shift groups against their slots
+     - −25.9 to +15.1 ps
+     - −13.2 to +12.0 ps
+   * - IR at 1.25 times full load, VDD and VSS
+     - 2.28%, 2.99%
+     - 1.42%, 1.74%
+   * - IR in shift, VDD and VSS
+     - 0.82%, 1.23%
+     - 0.93%, 1.04%
+   * - full-load cell power, netlist and vectorless
+     - 29.3 mW, 37.8 mW
+     - 29.9 mW, 38.5 mW (vectorless used)
+   * - cells, SLVT share, hold buffers
+     - 87,604, 6.7%, 3.77%
+     - 87,964, 8.7%, 3.97%
+   * - utilization, placed and final
+     - 59.5%, 61.5%
+     - 59.5%, 61.7%
+   * - scan shift, reset states
+     - pass
+     - pass, 16 chains of 1,335 or 1,336 flops
+
+The worst VSS point is still the clock root buffer, now 12.2 mV. The worst
+VDD point moved to a trunk buffer of the tree (``clkbuf_1_0__f_clk_core``)
+at (186, 124) um, beside a VSS bump, and is 9.9 mV at full load and 6.5 mV
+in shift, where the trunk toggles at 800 MHz. With every cell at 2.14 times
+its full-load power (``IR_LOAD_SCALE=2.14``) the check failed on the 2.7%
+target alone::
+
+  ir: full VSS worst drop 19.91 mV, 2.84% of 0.70 V over 202351 pins (limit 3.0%, target 2.7%)
+  FAULT: full drop on VSS is 2.84%, over the block's target of 2.7%
+
+Partial sign-off runs of the layout (``mesh_slack``, ``mesh_power``,
+``mesh_rest``, ``mesh_drc``) passed slack, electrical, power, ir, placement,
+routing, constrained, exceptions, grid, macros, drc and lvs. Setup slack is
++67.8 ps and hold +4.6 ps over every mode and corner, ``power_mw`` is 71.16,
+and the sign-off's own drop is 1.14% on VDD and 1.52% on VSS, worst beside
+an SRAM of the region table.
+
+The baseline in ``runs/signoff.csv`` was renewed from a partial run with
+``--record`` (``mesh_record``: placement, routing, power and slack, every
+check passed). The figures of the other checks do not depend on the
+supply mesh. Each figure that moved, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - ``mesh_record``
+     - cause
+   * - ``cell_area_um2``
+     - 15,123.7
+     - 15,196.6
+     - the placement that followed the new supply shapes took 360 more
+       cells, most of them hold buffers (3.97% of cell area against 3.77%)
+   * - ``hold_slack_ns``
+     - 0.004848
+     - 0.004574
+     - the same new placement; the worst hold path at FF is now the scan
+       input of ``u_write_path.input_data[277]`` from
+       ``u_keys.shadow_key[250]``, where it was that of a write-queue
+       entry's window flag
+   * - ``setup_slack_ns``
+     - 0.066691
+     - 0.067759
+     - the same; the worst path at SS is now within the refresh's old
+       digest, where it ran from the refresh region to the write path's
+       probe
+   * - ``power_mw``
+     - 70.2817
+     - 71.1547
+     - the refresh window in place of the workload run (70.50 mW on the
+       release layout), and 0.65 mW more in the new layout's cells and tree
+   * - ``wire_length_um``
+     - 1,089,290
+     - 1,092,840
+     - the new placement, 0.3% more wire
+
