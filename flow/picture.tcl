@@ -7,11 +7,17 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(PICTURE_DEF)
 
-# The supply mesh would hide the cells, so its wires leave this session.
+# The supply mesh would hide the cells, so its wires and pins leave this
+# session.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
     }
   }
 }
