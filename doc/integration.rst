@@ -112,7 +112,8 @@ south, 2 um wide, and alternate ``VDD`` and ``VSS`` every 3.125 um, with a
 1.5625 um east of it. The block's own static drop is 1.42% on ``VDD`` and
 1.74% on ``VSS`` at 1.25 times full-load power, worst at the clock trunk and
 root buffers in the northeast quarter, and 0.93% and 1.04% in shift
-(``make check-ir`` on the layout of run ``flow_mesh``, typical corner). The
+(``make check-ir`` in the release 1.1 run of ``make signoff``, from a fresh
+clone of commit ``1077aea``, typical corner). The
 block keeps its drop within 2.7% per rail, so at least 0.3 points of the 3%
 remain for the package and the chip's bumps.
 
@@ -120,8 +121,9 @@ Clocks and port timing
 ----------------------
 
 ``clk_core`` (850 MHz in ``func``) enters at the northeast corner and
-``clk_ring`` (100 MHz, asynchronous) on the west edge. On the layout of run
-``flow_mesh``, the tree reaches the ``clk_core`` registers and SRAMs 282.8 to
+``clk_ring`` (100 MHz, asynchronous) on the west edge. On the layout of the
+release 1.1 run of ``make signoff`` (a fresh clone of commit ``1077aea``),
+the tree reaches the ``clk_core`` registers and SRAMs 282.8 to
 307.9 ps after the pin at the slow corner (25.2 ps of skew) and 184.1 to
 207.4 ps at the fast corner (23.3 ps). The chip's tree to the memory controller and the
 encryption engine must be balanced to these.

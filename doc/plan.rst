@@ -231,7 +231,7 @@ MAC slot beside a sweep. Its table of instance power covers every register
 and clock pin. The vectorless estimate gives each MAC register half a toggle
 a cycle, every other register on the line's path an eighth, the keys, ring
 and fault log none, and no net more than half a toggle a cycle. On the
-layout of run ``flow_mesh`` the simulation gives 29.9 mW of cell power and
+release 1.1 layout (run ``release11``) the simulation gives 29.9 mW of cell power and
 the vectorless estimate 38.5 mW, so the drop check takes the vectorless
 estimate and scales it by 1.25. Shift gives every flop half a toggle at the
 200 MHz group rate, with the SRAMs idle.

@@ -283,6 +283,15 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      -
      - 15,197
+   * - ``release11``
+     - release 1.1, ``make signoff`` from a fresh clone of ``1077aea``,
+       ``SIGNOFF PASS`` against the baseline of ``mesh_record``
+     - +67.8
+     -
+     - +4.6
+     -
+     - 0
+     - 15,197
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -1024,4 +1033,35 @@ supply mesh. Each figure that moved, and why:
      - 1,089,290
      - 1,092,840
      - the new placement, 0.3% more wire
+
+
+Release 1.1 (``release11``)
+---------------------------
+
+Release 1.1 was built by ``make signoff`` in a fresh clone of commit
+``1077aea`` with an empty build folder, followed by ``make views`` and
+``make views-check`` in the same clone. The flow rebuilt the layout of
+``flow_mesh`` with the same DEF (SHA-1 ``d4d0ff0c``), and the whole run took
+2 h 20 min at four threads, 8.6 GB at its peak. The sign-off run passed every
+check in every mode and compared its figures with the baseline of
+``mesh_record``::
+
+  PASS  gatesim      24 of 24 items passed, 5498 s
+  PASS  drc          3 of 3 items passed, 5712 s
+  PASS  mutants      2 of 2 items passed, 6727 s
+  PASS  clocks       27 of 27 items passed, 7054 s
+  PASS  sdc          30 of 30 items passed, 7058 s
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF PASS mie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``mesh_record`` and ``mesh_rest``, and the own
+checks, run beside it and after it on the same layout, gave the figures of
+``flow_mesh``: 1.42% and 1.74% at 1.25 times full load (vectorless 38.5 mW
+against 29.9 mW from the netlist), 0.93% and 1.04% in shift. The sign-off
+drop at the refresh run's power of 71.15 mW was 1.14% on VDD and 1.52% on
+VSS. The mutants check caught 27 of 30 (90%) with survivors 5, 9 and 21,
+and 20 of 20 in control logic. ``make views`` built every view, and
+``make views-check`` read back the abstract (245.160 x 165.240 um, 2,534
+signal pins and 15 bumps on M9), both timing models and the netlist with each
+mode's constraints. The excerpt is ``runs/signoff/release11.txt``.
 
