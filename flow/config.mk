@@ -42,7 +42,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(MIE_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MIE_ROOT)/flow/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MIE_ROOT)/flow/placed_views.tcl
 
 # platform wire values, clocks on M5, resistance on the mesh layers

@@ -451,6 +451,79 @@ if {$widest > 64} {
   fault "a net of the scan_en tree drives $widest loads"
 }
 
+# spare cells
+# Clusters of fixed spare cells, every standard cell within 25 um of one,
+# about 1% and at most 2% of the cells. Gate inputs are tied and outputs
+# open, and flops take only a clock, scan_en and their chain. A DEF keeps no
+# dont-touch mark, so the flow's own log shows that one.
+set spare_reach 25.0
+set clusters {}
+set logic {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![regexp {^(spare_[0-9]+)_} $name -> cluster]} {
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    continue
+  }
+  incr spare_count
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    fault "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  set is_flop [string match SDFH* [$master getName]]
+  set is_tie [string match TIE* [$master getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && !($is_flop && $pin in {CLK SE SI})} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        fault "spare input $name/$pin is not tied"
+      }
+    }
+    if {[$iterm isOutputSignal] && !$is_flop && !$is_tie && $net ne "NULL"} {
+      fault "spare output $name/$pin drives [$net getName]"
+    }
+  }
+  if {[dict exists $clusters $cluster]} {
+    lassign [dict get $clusters $cluster] lx ly hx hy
+    dict set clusters $cluster [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+      [expr {max($hx, [$box xMax])}] [expr {max($hy, [$box yMax])}]]
+  } else {
+    dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set farthest 0.0
+set far 0
+foreach cell $logic {
+  lassign $cell x y
+  set nearest 1e9
+  dict for {cluster box} $clusters {
+    lassign $box lx ly hx hy
+    set dx [expr {max(0, max($lx - $x, $x - $hx))}]
+    set dy [expr {max(0, max($ly - $y, $y - $hy))}]
+    set nearest [expr {min($nearest, hypot($dx, $dy) / $dbu)}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+  if {$nearest > $spare_reach} {
+    incr far
+  }
+}
+set spare_share [expr {[llength $logic] ? 100.0 * $spare_count / [llength $logic] : 0}]
+note [format "%d spare cells in %d clusters, %.2f%% of %d cells, every cell within %.1f um of a cluster" \
+  $spare_count [dict size $clusters] $spare_share [llength $logic] $farthest]
+if {$far} {
+  fault [format "%d cells lie over %.0f um from a spare cluster, the farthest %.1f um" $far $spare_reach $farthest]
+}
+if {$spare_share < 0.8 || $spare_share > 2.0} {
+  fault [format "spare cells are %.2f%% of the cells, not about 1%% and at most 2%%" $spare_share]
+}
+
 if {$faults} {
   puts "floorplan check: $faults faults"
   exit 1
