@@ -5,13 +5,14 @@ CONFIG = signoff/mie.toml
 # recipes that name the tools
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all ci ci-steps model unit bench function early signoff clean
 
 all: place
 
 # steps of every CI landing run, in order
-CI_STEPS = unit function ci-place early floorplan-check equivalence
+CI_STEPS = eco-sources unit function ci-place early floorplan-check equivalence
 ci: $(CI_STEPS)
 
 ci-steps:

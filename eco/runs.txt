@@ -1,0 +1,1 @@
+# runs that the bench patch adds to the frozen bench's
