@@ -228,7 +228,7 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.def $(VIEWS_DIR)/mie.def
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/mie.spef
 	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS_DIR)/mie.sdc
-	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_groups.txt $(VIEWS_DIR)/
+	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_groups.txt $(RESULTS)/spare_cells.txt $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
 # sign-off of the routed layout in every mode, after the whole flow
