@@ -13,6 +13,12 @@ authentic copy is found when its region is swept. When a counter wraps, a
 refresh sequencer sweeps the region, checks every line and re-tags it under the
 next epoch. The pipeline behind the ports is described in the Design plan.
 
+Two revisions are specified. Revision A is the frozen design, shipped in
+releases 1.1 and 1.2. Revision B (release 1.3) is a metal-only change of
+release 1.2 that bounds the wait of a requested sweep. The two differ only in
+when a requested sweep starts, as section Sweep start in revision B states,
+and every other rule holds for both.
+
 Ports
 -----
 
@@ -336,23 +342,24 @@ During the sweep each line of the region is in one of three states.
      - not yet requested, and w until its own write is accepted
      - E
 
-A demand read takes the expected epoch of its line at the edge that accepts
-the return. The region's entry is held by the sequencer while the refresh runs,
-as an old digest (starting from the entry's digest) and a new digest (starting
-at zero). A demand write of an old line adds to the old digest, and one of a
-new line to the new digest. A demand write of a window line waits until the
-line is new. A wrapping write of an old line waits the same way, and is then
-a write of a new line with an older epoch (counter 1). A
-wrapping write of a new line, or of a line in another region, waits until the
-refresh ends and then starts the next refresh. A waiting write is put into
-the wait buffer and tried again once its line is new or the refresh that it
-waits for has ended. Of the waiting writes that may be tried, the one that
-``ee_wr`` took first goes first. When a refresh ends, every write that waited
-for it is tried, oldest first, before the next write of the write queue is
-decided, so the oldest waiting wrapping write starts the next refresh and the
-others wait again. A waiting wrap that is discarded at the last epoch starts
-nothing, and the next one is tried. The sequencer requests no line for which a
-demand write has taken its slot and has not yet been accepted by the
+A demand read takes the expected epoch of its line at the edge that accepts the
+return. The region's entry is held by the sequencer while the refresh runs, as
+an old digest (starting from the entry's digest) and a new digest (starting at
+zero). A demand write of an old line adds to the old digest, and one of a new
+line to the new digest. A demand write of a window line waits until the line is
+new. A wrapping write of an old line waits the same way, and is then a write of
+a new line with an older epoch (counter 1). A wrapping write of a new line, or
+of a line in another region, waits until the refresh ends and then starts the
+next refresh. A waiting write is put into the wait buffer and tried again once
+its line is new or the refresh that it waits for has ended. Of the waiting
+writes that may be tried, the one that ``ee_wr`` took first goes first. When a
+refresh ends, every write that waited for it is tried, oldest first, before the
+next write of the write queue is decided, so the oldest waiting wrapping write
+starts the next refresh and the others wait again. A waiting wrap that is
+discarded at the last epoch starts nothing, and the next one is tried. In
+revision B the start or refusal of a requested sweep can come before these
+tries (see Sweep start in revision B). The sequencer requests no line for which
+a demand write has taken its slot and has not yet been accepted by the
 controller. A waiting write has no slot, so it never holds back the sweep.
 
 The wrapping line w adds 255 to the sweep sum. When every line is new, the
@@ -370,13 +377,15 @@ return is not used. A refresh return for a slot that is not in flight is
 dropped. The order in which staged lines are checked is free, so when several
 lines fail, the first fault logged may be any of them.
 
-The refresh takes at most one MAC slot in four while demand waits. When no
-demand waits it takes every slot that the staging SRAMs' single port leaves
-free. A check or re-tag whose staging read meets a refresh return's write in
-the same cycle gives up its slot, which can be granted again two cycles
-later. A sweep with no demand then takes at most 9 cycles a line, against 8 at
-every slot. A line written more than 256 times during one refresh of its
-region waits in the wait buffer until that refresh ends.
+The refresh takes at most one MAC slot in four while demand waits, except that
+in revision B the start of a requested sweep with priority takes its slot
+outside this share. When no demand waits it takes every slot that the staging
+SRAMs' single port leaves free. A check or re-tag whose staging read meets a
+refresh return's write in the same cycle gives up its slot, which can be
+granted again two cycles later. A sweep with no demand then takes at most 9
+cycles a line, against 8 at every slot. A line written more than 256 times
+during one refresh of its region waits in the wait buffer until that refresh
+ends.
 
 Collisions
 ----------
@@ -403,11 +412,15 @@ Collisions
      - waits behind it, and both are sent and reported in ``ee_wr`` order
    * - a write while four writes wait
      - not decided until one of them leaves the wait buffer
-   * - a sweep request while a refresh runs or a write waits
+   * - a sweep request while a refresh runs or a write waits (revision A)
      - held (``STATUS.sweep_pending``) until the refresh ends and no write
        waits, then started
-   * - a sweep request and a wrapping write in the same cycle
+   * - a sweep request and a wrapping write in the same cycle (revision A)
      - the write starts its refresh first
+   * - a sweep request and writes, wraps, refreshes, commits or resets
+       (revision B)
+     - as the table in section Sweep start in revision B, Requests that
+       meet, states
    * - a commit during traffic
      - waits until the engine is disabled and idle, traffic goes on under the
        old key meanwhile
@@ -529,11 +542,12 @@ Sweep request and fault clear
 moment, and sets ``STATUS.sweep_pending`` until the core starts it or drops it
 at the last epoch. The core starts a sweep only while the key is valid, so a
 sweep requested before a commit runs after it. A second ``CMD.sweep`` while one
-is pending is ignored. The core starts a requested sweep only in a cycle when
-no demand write asks for a slot, so a steady stream of writes can hold a sweep
-request back for as long as it lasts. ``CMD.fault clear`` clears
-``FAULT_COUNT``, the first fault's kind and address, and
-``STATUS.epoch_exhausted``.
+is pending is ignored. In revision A the core starts a requested sweep only in
+a cycle when no demand write asks for a slot and no write waits, so a steady
+stream of writes, or of wraps in other regions, can hold a sweep request back
+for as long as it lasts. Revision B bounds that wait (see Sweep start in
+revision B). ``CMD.fault clear`` clears ``FAULT_COUNT``, the first fault's kind
+and address, and ``STATUS.epoch_exhausted``.
 
 Faults and interrupt
 --------------------
@@ -562,6 +576,216 @@ Faults and interrupt
 
 ``irq_fault`` is high while ``FAULT_COUNT`` is not zero and
 ``CTRL.interrupt_enable`` is set. It is a ``clk_core`` output.
+
+Sweep start in revision B
+-------------------------
+
+In revision B a requested sweep takes priority over demand once it has been
+eligible for 43 cycles, and at most one refresh that starts after the request
+goes ahead of it. Its start may therefore come while writes wait or ask for a
+slot, which revision A never allows.
+
+Eligible sweep
+~~~~~~~~~~~~~~
+
+A requested sweep is eligible while the core holds the request, the key is
+valid, no refresh runs, no clear runs and no commit holds sweeps back. A commit
+holds sweeps back while it is pending with ``CTRL.enable`` clear, since only
+then can it be carried out (see Commit). The request is held by the core from
+the time it crosses from the ring until the sweep's start is decided or the
+request is withdrawn.
+
+The crossing is counted from the ring transfer. Let R be the ``clk_ring``
+rising edge at which the engine takes the data word of a ``CMD`` write with
+bit 1 set, and C the first ``clk_core`` rising edge after the next
+``clk_ring`` rising edge, R + 1. The ring passes the request on at R + 1 when
+no commit is pending and it has seen the end of the previous request's
+handshake, which ends at most 8 ``clk_ring`` cycles after the previous
+requested sweep's first ``mc_rf`` request. The core's two-flop synchronizer
+then holds the request from edge C + 1, or from C + 2 when its first flop
+resolves late, which a simulation never shows. For a request held in the ring
+by a commit, R is the ``clk_ring`` edge at which the ring clears
+``STATUS.commit_pending``.
+
+Slot rule
+~~~~~~~~~
+
+An eligible sweep makes its first refresh request (``mc_rf_valid`` rising with
+line 0 of the region and ``mc_rf_tag`` 0) at most 64 ``clk_core`` cycles after
+edge T, unless a wrap starts a refresh first. T is the later of C and edge A of
+the last refresh that runs at C or starts after it and before the sweep. Edge A
+is the edge at which ``mc_wr`` accepts the last of that refresh's write-backs
+and its wrapping write. A refresh whose last swept line fails its check ends
+with no transfer at the ports, and the bound is stated only for refreshes whose
+last line passes. As in revision A, the first request is not made while a
+tagged write of line 0 of the region waits for the controller (see Refresh). It
+then comes within 2 cycles of that write's acceptance on ``mc_wr`` if that is
+later than T + 64.
+
+The sweep's age counts the ``clk_core`` edges at which it has been eligible,
+from zero each time it becomes eligible. At age 43 the sweep takes priority.
+From the next edge until its start is granted, no demand read or write is
+granted a slot, and the start takes the first free slot whatever demand and
+waiting writes there are. It waits one edge more when a write was granted at
+the edge before, since that write's outcome is not yet known. This takes at
+most 7 edges, so demand loses at most 7 cycles of slots to each requested
+sweep. Before age 43 the start is granted as in revision A.
+
+The age of 43 follows from the worst case of each step between edge T and the
+first request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges
+     - reason
+   * - crossing, from C until the core holds the request
+     - 2
+     - the synchronizer's second flop loads at C + 1, or at C + 2 when the
+       first resolves late
+   * - refresh end, from A until the sweep is eligible
+     - 10
+     - the acceptance reaches the sequencer at A + 1, the refresh's closing
+       slot is granted at A + 2, or at A + 8 when both phases were granted at
+       A and A + 1, and the refresh ends two edges after its grant
+   * - age
+     - 43
+     - one edge of age for each edge of eligibility
+   * - priority to grant
+     - 7
+     - the first grant edge after the age reaches 43, and at most 6 more
+       edges to a free slot, since each phase takes a line at most every
+       8 cycles, so the latest grants before priority are at the edges 2 and
+       1 before it
+   * - grant to first request
+     - 4
+     - lookup at the grant + 1, the start decided in the modify stage and in
+       effect at + 2, the line's probe of tagged writes at + 3, and
+       ``mc_rf_valid`` at + 4
+
+From a refresh end the steps give 10 + 43 + 7 + 4 = 64 cycles, so 43 is the
+largest age that meets the bound. From a request they give 2 + 43 + 7 + 4 = 56
+cycles, 55 in simulation. Priority at age 63 would start the sweep at edge 72
+after it became eligible (63 + 7 + 2) and make its first request at edge 74.
+
+Order rule
+~~~~~~~~~~
+
+Of the refreshes that start after the core holds the request, at most one goes
+ahead of the requested sweep, whether a waiting wrap or a write of the write
+queue starts it. When a refresh that was running at the request ends, the
+writes that waited for it are tried as in revision A, so its oldest waiting
+wrap can start the refresh ahead, and so can a write of the queue decided
+before the sweep takes priority.
+
+From the end of the refresh ahead until the sweep's start is decided, no write
+is decided. The start is decided in its modify stage, where it starts the sweep
+or refuses it at the last epoch (fault of kind 4, see Refresh). The sweep takes
+priority at once when the refresh ahead ends, so its start is decided within 8
+cycles of that end and its first request comes within 10 cycles of it, 20
+cycles after edge A. A write whose slot was granted before that end and whose
+modify stage comes after it is turned back into the wait buffer and tried again
+later. Every write is therefore decided before that end or after the sweep has
+started, as a write during that sweep (a wrap waits for the sweep to end), or
+after its refusal. Once the start is decided, the waiting writes are tried as
+at the end of a refresh. Every write that waited for the refresh ahead is
+tried, oldest first, before the next write of the write queue is decided.
+
+Where the order rule stands aside
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order rule stands aside while a commit holds sweeps back or a clear runs,
+and once the request is withdrawn by a ring or core reset. Writes are then
+decided, and the waiting writes tried, as in revision A. A pending commit waits
+until no write is inside the engine, in the write queue as well as in the wait
+buffer, so a write held for a sweep that the commit holds back would wait for
+ever. Refreshes that start while the rule stands aside for a commit are not
+counted. The record of a refresh ahead is kept through the commit, so once the
+commit is done the sweep takes priority at once. A ring reset withdraws the
+request when it reaches the core, within 3 ``clk_core`` cycles after the ring
+reset takes effect. A start already granted by then still runs. The requested
+sweep's own start never counts as a refresh ahead of it, so a sweep that ends
+holds no write back. The protocol models show a deadlock for each of these
+places when the rule does not stand aside there (Protocol models, section
+Revision B).
+
+Figures
+~~~~~~~
+
+The testbench prints two figures over trials of requested sweeps. Each trial
+has no commit, no reset and no fault, writes no line 0 of the swept region and
+no first line of any refresh it starts (line w + 1 for a wrap of line w), and
+makes its request at least 8 ``clk_ring`` cycles after the previous requested
+sweep's first request. S is the edge at which ``mc_rf_valid`` rises for the
+sweep's first request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value for one trial
+     - goal, worst over the trials
+   * - ``FIGURE sweep_start_cycles``
+     - S − T in ``clk_core`` cycles, with T as in Slot rule
+     - at most 64
+   * - ``FIGURE sweep_refreshes_ahead``
+     - the number of refreshes other than the requested sweep whose first
+       ``mc_rf`` request comes at C + 5 or later and before S
+     - at most 1
+
+A refresh's first request comes 2 cycles after its start when no tagged write
+of its first line waits. One that starts before the core holds the request
+makes it at C + 4 at the latest, and one that the core counts as ahead makes
+it at C + 4 or later, so the count from C + 5 takes only refreshes that the
+core counts.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet (revision B)
+     - outcome
+   * - a requested sweep and a wrapping write of another region, both asking
+       for a slot
+     - the write goes first until the sweep has priority, the sweep after
+       that. A wrap decided first starts the refresh ahead, and a later one
+       waits for the sweep's end.
+   * - a requested sweep and a wrapping write of the swept region
+     - as for another region. A refresh started by the wrap counts as the
+       refresh ahead, and the requested sweep still runs after it and moves
+       the region on by one more epoch. If the sweep starts first, the wrap
+       waits as a wrap of a line of the refreshing region (see Refresh).
+   * - a requested sweep and a write of the swept region that does not wrap
+     - the order is free. A write decided before the start's modify stage is
+       counted in the entry that the sweep takes as its old digest, and one
+       decided after it follows the line states of Refresh.
+   * - a sweep request while a refresh runs
+     - held until the refresh ends. The writes that waited for it are then
+       tried, and one of them or a write of the queue may start the refresh
+       ahead.
+   * - a requested sweep while writes wait and no refresh runs
+     - the sweep can start first. A waiting wrap then waits for the sweep's
+       end, and the other waiting writes are tried as at a refresh end.
+   * - a second ``CMD.sweep`` while a request is pending
+     - ignored, as in revision A
+   * - a sweep request right after the previous requested sweep started
+     - passed to the core once the previous handshake has ended, as stated in
+       Eligible sweep
+   * - a sweep request and a pending commit
+     - the commit first. A request held in the ring is counted from the edge
+       at which ``STATUS.commit_pending`` clears.
+   * - the refresh ahead ends while a commit holds sweeps back
+     - the writes are tried as in revision A and may start further
+       refreshes, and the sweep starts once the commit is done
+   * - a ring reset while a sweep request is pending
+     - the request is withdrawn and the held writes are tried as at a
+       refresh end, unless the start was already granted
+   * - the requested sweep is refused at the last epoch
+     - fault of kind 4 with the region's first line, ``STATUS.sweep_pending``
+       clears, and the waiting writes are tried as at a refresh end
 
 Resets
 ------
@@ -598,13 +822,15 @@ forgotten, so the engine accepts no traffic until a fresh key is committed
 that was pending in the ring at a core reset is carried out after the reset,
 with the key that the ring still holds.
 
-A ring reset takes effect at the third ``clk_ring`` edge after
-``rst_ring_n`` falls and ends at the third edge after it rises.
-``ring_out_frame`` is low in between, and frames whose header reaches the node
-earlier are dropped. The core keeps its key and base, so traffic continues.
-A reset of either side in any cycle of a commit leaves the core with the old
-key or the new one, never a mix. A commit cut off by a ring reset before the
-core loaded the key leaves the old one, and the ring then has no key words.
+A ring reset takes effect at the third ``clk_ring`` edge after ``rst_ring_n``
+falls and ends at the third edge after it rises. ``ring_out_frame`` is low in
+between, and frames whose header reaches the node earlier are dropped. The core
+keeps its key and base, so traffic continues. In revision B a ring reset
+withdraws a pending sweep request, and a core reset clears the request's age
+and the record of a refresh ahead of it (see Sweep start in revision B). A
+reset of either side in any cycle of a commit leaves the core with the old key
+or the new one, never a mix. A commit cut off by a ring reset before the core
+loaded the key leaves the old one, and the ring then has no key words.
 
 Test mode
 ---------

@@ -276,6 +276,16 @@ beyond four ahead of it. A refresh takes up to 16,383 x 9 = 147,447 cycles
 with no demand and 524,256 cycles at one slot in four. With four or fewer
 writes waiting, ``ee_wr`` keeps the rate of the writes that do not wait.
 
+Revision B lets a requested sweep start ahead of waiting wraps, once for each
+request (Interface specification, section Sweep start in revision B). Each
+requested sweep that starts while a write is held therefore adds one refresh
+of 16,384 lines to the hold, 16,384 x 9 = 147,456 cycles with no demand and
+524,288 cycles (617 us) at one slot in four, and at most 9 cycles more. The 9
+cycles bound both ways in which the start delays a decision. Demand is granted
+no slot for at most 7 cycles while the start has priority, and after the
+refresh ahead ends a write turned back by the hold on decisions is decided
+again at most 9 cycles after its first decision.
+
 A hot page whose 64 lines reach counter 255 together and are written in
 address order shows the pace of a full buffer. The first write wraps, the next
 four fill the buffer with old lines at the front of the sweep, and each later
@@ -289,3 +299,71 @@ A write's decision is made in its modify stage, so a write that is turned
 back has used a slot. A waiting write is tried again only once its line is new
 or the refresh that it waits for has ended, so it uses one slot more for its
 line and one for each refresh that it waits out.
+
+Revision B hardware
+-------------------
+
+Revision B is made on the spare cells of release 1.2, so it adds only the
+terms that its rules need (Interface specification, section Sweep start in
+revision B). The start request of ``mie_refresh`` (``start_request``) already
+means that the sweep is eligible and its start not yet granted, so both new
+registers follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - unit
+     - logic
+     - flops
+     - gates
+   * - age counter
+     - ``mie_refresh``
+     - counts the edges with ``start_request`` high, stops at 43, and is
+       cleared in any cycle in which ``start_request`` is low
+     - 6
+     - 23
+   * - flag of the refresh ahead
+     - ``mie_refresh``
+     - set when a wrapping write starts a refresh while ``sweep_request`` is
+       high and ``sweep_taken`` low, cleared by the sweep's modify stage
+       (``sweep_finished``) or a low ``sweep_request``
+     - 1
+     - 5
+   * - priority term
+     - ``mie_slot``
+     - ``start_priority``, formed in ``mie_refresh``, is ``start_request``
+       with the age at 43 or the flag set. It lets ``start_ok`` ignore
+       ``write_request`` and ``write_waiting``, wins ``refresh_turn`` over the
+       share count and holds ``grant_demand`` low.
+     - 0
+     - 6
+   * - hold on write decisions
+     - ``mie_write_path``
+     - ``write_hold`` is the flag with ``start_request`` high. It joins
+       ``order_hold`` for writes from the queue and the wait buffer alike, so
+       that a write in its modify stage is turned back to the wait buffer.
+     - 0
+     - 2
+   * - total
+     -
+     -
+     - 7
+     - 36
+
+The age compare needs only bits 5, 3, 1 and 0, since the counter stops at the
+first value that sets them all. New grants need no hold of their own, because
+``start_priority`` already stops demand grants while the hold lasts. Only a
+write granted one edge before the refresh ahead ends reaches its modify stage
+inside the hold, and ``write_hold`` turns it back. It finds a free wait entry,
+since a write from the queue is granted only with one free. The places where
+the order rule stands aside come from ``start_request`` itself, which is low
+while a commit holds sweeps (``sweep_hold``), while the clear runs, while the
+key is invalid and once ``sweep_request`` falls. The two new signals between
+units are ``start_priority`` (``mie_refresh`` to ``mie_slot``) and
+``write_hold`` (``mie_refresh`` to ``mie_write_path``).
+
+The gate counts are two-input equivalents before the change is mapped to the
+spare mix. The seven flops are spare scan flops and join the chains of their
+clock group. Seven flops and about 40 gates are a small part of the spare
+cells, which hold about 1% of the 69,361 cells of the netlist.

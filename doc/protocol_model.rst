@@ -11,6 +11,8 @@ checked exhaustively by Rumur, whose generated checker is compiled with
 ``cc -O2 -mcx16`` and run on four threads. ``make model`` runs both models in
 every configuration below and stops on the first run that does not give its
 expected verdict. Logs and counterexample traces are left in ``build/model``.
+Both models carry revision B of the sweep start as constants that only its
+runs set, so the revision A runs are unchanged (see Revision B).
 
 Message model
 -------------
@@ -221,15 +223,16 @@ The model leaves out the following. The wait buffer has two entries and the
 tagged write queue one, against four each in the design, so a stall behind a
 full buffer is reached with three waiting lines rather than five. Except in
 ``messages_deadlock``, lines 2 and 3 are only swept, so their counters stay at
-zero, and line 4 is written once, with a wrapping write. In the attack runs
-the encryption engine uses line 0 alone, so the wait buffer never fills
-there. Two writes of one line in the engine at once are reached only in
-``messages_repeat``, with line 0. The verified-read register and the read
-queue are folded into the check. Addresses outside the window, the register
-ring, commits and resets are absent, and refresh returns are matched by line
-rather than by staging slot. An exhausted epoch, and a
-refresh that logs a fault, restart the model from a cleared table, as software
-does with a new key, so nothing after them is explored. Fault kinds are not
+zero, and line 4 is written once, with a wrapping write. In the attack runs the
+encryption engine uses line 0 alone, so the wait buffer never fills there. Two
+writes of one line in the engine at once are reached only in
+``messages_repeat``, with line 0. The verified-read register and the read queue
+are folded into the check. Addresses outside the window, the register ring and
+core resets are absent, commits and ring resets appear only in the revision B
+runs, and refresh returns are matched by line rather than by staging slot. An
+exhausted epoch, and a refresh that logs a fault, restart the model from a
+cleared table, as software does with a new key, so nothing after them is
+explored. Revision B runs go on after a refused sweep. Fault kinds are not
 recorded, except that the window-read check tells a digest fault from the
 others.
 
@@ -304,11 +307,136 @@ specification, section Refresh) is not modelled. Such an op makes no table
 access, so the table sees the same slots as from a phase left idle, which the
 model covers, but the refresh share check does not see the regrant.
 
+Revision B
+----------
+
+Revision B changes only when a requested sweep starts (Interface
+specification, section Sweep start in revision B). The message model gets it
+from the constant ``REVISION_B``, the commit from ``COMMITS`` and the ring
+reset from ``WITHDRAWALS``.
+
+With ``REVISION_B`` the requested sweep may start in any step in which it is
+eligible, whatever writes wait or sit in the input register. The model has no
+clock, so this covers every order that the slot rule allows, and the revision
+A order among them. A wrap that starts a refresh while the request is pending
+sets the flag of the refresh ahead. While the flag is set and no refresh runs,
+neither the input register nor the wait buffer decides a write. The flag is
+cleared when the sweep starts, when it is refused at the last epoch and when a
+ring reset withdraws the request. The refusal drops the request and the model
+goes on, with the region left at its last epoch.
+
+With ``COMMITS`` software may disable the engine and commit while no write is
+on ``ee_wr``, and the encryption engine issues nothing while the commit is
+pending. The commit holds the sweep back and is carried out in one step once
+nothing is inside the engine. It clears the table as the restart does and
+keeps the sweep request and the flag. With ``WITHDRAWALS`` a ring reset may
+come while a sweep request or a commit is pending. It withdraws the request,
+drops the commit, and software enables the engine again.
+
+Each place where the order rule stands aside has its own constant, and each
+failing run sets one of them false.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - rule taken out when false
+     - failing run
+   * - ``ASIDE_FOR_COMMIT``
+     - writes are decided while a commit holds sweeps back
+     - ``messages_b_no_commit_aside``
+   * - ``ASIDE_FOR_REFUSAL``
+     - a refusal clears the flag
+     - ``messages_b_no_refusal_aside``
+   * - ``ASIDE_FOR_WITHDRAWAL``
+     - a withdrawal clears the flag
+     - ``messages_b_no_withdrawal_aside``
+   * - ``OWN_START_EXCLUDED``
+     - the sweep's own start leaves the flag clear
+     - ``messages_b_own_start_counted``
+
+Two checks watch the order rule through a flag of their own, which is set when
+a wrap starts a refresh while the request is pending and cleared at the
+sweep's start or refusal and at a withdrawal. A wrap that starts a refresh
+while it is set and no commit is pending fails "second refresh ahead of a
+requested sweep". A write decided while it is set, the request pending, no
+refresh running and no commit pending fails "write decided behind the refresh
+that went ahead of a requested sweep". The deadlock check covers the places
+where the rule stands aside, since every pending request, commit and held
+write must complete in a drain. The coverage list gains the sweep's start
+while a write waits, ahead of a waiting wrap, while writes are held for it and
+refused while they are held, a refresh ahead of a request, a write and a
+waiting wrap held behind a request, a sweep held by a pending commit, a commit
+pending at the end of the refresh ahead with a write waiting, and a held write
+where a ring reset can come.
+
+The pipeline model gets a sweep start with priority from ``PRIORITY_STARTS``.
+It may arrive for any entry in any cycle. While it waits, the arbiter grants no
+demand, and it takes the first free slot unless the edge before granted a
+demand write or a refresh slot. The model checks that it waits at most
+``PRIORITY_WAIT`` edges (6) and exempts it from the refresh share. The run uses
+the table's own update timing (``EARLY_UPDATE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - encryption engine and software
+     - attacker
+     - expected verdict
+   * - ``messages_b``
+     - as in ``messages``
+     - none
+     - no error
+   * - ``messages_b_commit``
+     - reads and writes line 0, writes line 4 once, commits and ring resets
+     - none
+     - no error
+   * - ``messages_b_window``
+     - as in ``messages_window``, with commits and ring resets
+     - on line 0 or 1, at any time
+     - no error
+   * - ``pipeline_b``
+     - as in ``pipeline_early``, with sweep starts with priority
+     -
+     - no error
+   * - ``messages_b_no_commit_aside``
+     - as in ``messages_b_commit``, ``ASIDE_FOR_COMMIT`` false
+     - none
+     - deadlock
+   * - ``messages_b_no_refusal_aside``
+     - as in ``messages_b_commit``, ``ASIDE_FOR_REFUSAL`` false
+     - none
+     - deadlock
+   * - ``messages_b_no_withdrawal_aside``
+     - as in ``messages_b_commit``, ``ASIDE_FOR_WITHDRAWAL`` false
+     - none
+     - deadlock
+   * - ``messages_b_own_start_counted``
+     - as in ``messages_b_commit``, ``OWN_START_EXCLUDED`` false
+     - none
+     - deadlock
+
+Neither model holds the 64-cycle bound or the age of 43. The message model has
+no clock, and the pipeline model checks only the wait from priority to the
+grant. The crossing, the end of a refresh and the steps from the grant to the
+first request are counted from the RTL in the Interface specification, section
+Sweep start in revision B. ``messages_b`` has no commits or ring resets,
+because with them two lines of writes take 42,649,148 states and about 220 s
+of the 300 s limit, so the commit and ring reset runs use line 0 alone. The
+core reset, the clear as a phase of its own, the key-valid bit and the ring's
+handshake are absent. A commit is made only with the engine disabled, so a
+commit that waits for software to clear ``CTRL.enable``, while the sweep may
+still start, is not modelled. The fault of kind 4 of a refusal is not
+recorded.
+
 Results
 -------
 
-The figures below were measured with ``make -C model/murphi`` on the project
-machine while other jobs ran. The whole target took 8 minutes 12 seconds, compilation included.
+The figures below come from one run of ``make model`` on the project machine
+while other jobs ran, at a load of about 13. The whole target took 17 minutes
+53 seconds, compilation and the reference model's self-test (79 s) included.
+The revision A runs reach the same states as before revision B was added.
 
 .. list-table::
    :header-rows: 1
@@ -321,66 +449,110 @@ machine while other jobs ran. The whole target took 8 minutes 12 seconds, compil
    * - ``messages``
      - 22,455,844
      - 84,962,573
-     - 104 s
+     - 122 s
      - no error
    * - ``messages_repeat``
      - 1,673,152
      - 5,694,480
-     - 7 s
+     - 9 s
      - no error
    * - ``messages_attack``
      - 34,427,516
      - 127,599,435
-     - 171 s
+     - 197 s
      - no error
    * - ``messages_outside``
      - 4,604,566
      - 15,783,785
-     - 21 s
+     - 24 s
      - no error
    * - ``messages_window``
      - 5,486,566
      - 18,831,799
-     - 24 s
+     - 30 s
      - no error
    * - ``messages_window_no_compare``
      - 2,498,350
      - 8,520,844
-     - 44 s (one thread)
+     - 48 s (one thread)
      - stale write passes a sweep, as expected
    * - ``messages_deadlock``
      - 383,863
      - 1,339,588
-     - 4 s (one thread)
+     - 6 s (one thread)
      - deadlock, as expected
    * - ``pipeline``
      - 16,641,666
      - 46,448,338
-     - 48 s
+     - 59 s
      - no error
    * - ``pipeline_early``
      - 11,479,286
      - 32,049,320
-     - 32 s
+     - 38 s
      - no error
    * - ``pipeline_no_forwarding``
      - 16,095
      - 34,252
      - under 1 s (one thread)
      - lost increment, as expected
+   * - ``messages_b``
+     - 26,336,346
+     - 98,636,073
+     - 147 s
+     - no error
+   * - ``messages_b_commit``
+     - 567,156
+     - 2,091,387
+     - 2 s
+     - no error
+   * - ``messages_b_window``
+     - 10,052,912
+     - 38,383,726
+     - 53 s
+     - no error
+   * - ``pipeline_b``
+     - 19,385,966
+     - 51,581,096
+     - 69 s
+     - no error
+   * - ``messages_b_no_commit_aside``
+     - 3,484
+     - 10,223
+     - under 1 s (one thread)
+     - deadlock in 11 steps, as expected
+   * - ``messages_b_no_refusal_aside``
+     - 333,330
+     - 1,209,298
+     - 6 s (one thread)
+     - deadlock in 57 steps, as expected
+   * - ``messages_b_no_withdrawal_aside``
+     - 3,679
+     - 10,708
+     - under 1 s (one thread)
+     - deadlock in 11 steps, as expected
+   * - ``messages_b_own_start_counted``
+     - 76,893
+     - 266,878
+     - 1 s (one thread)
+     - deadlock in 26 steps, as expected
 
 The trace of ``messages_window_no_compare`` is the 60-step trace that
 ``messages_window`` showed before the window compare was added, step for step.
-The longest run, ``messages_attack``, used 171 s of the 300 s limit.
+The longest run, ``messages_attack``, used 197 s of the 300 s limit, and the
+longest revision B run, ``messages_b``, used 147 s.
 
 Each check was also seen to fail once on a design with one rule taken out.
 These runs were made by hand and are not part of ``make model``. The rows
 from "a write waits behind an earlier waiting write" on were run on the model
 with the wait buffer (``messages_repeat``, ``messages_attack`` or
 ``messages_window`` with the rule taken out, one thread), the others on the
-model before it. The last four rows were run on the model with the window
-compare. The stale-write check fails in ``messages_window_no_compare`` within
-``make model``.
+model before it. The rows from "the window compare" to the refresh-end retries
+were run on the model with the window compare. The last three rows were run on
+the revision B models, the message model with ``REVISION_B`` and line 0
+alone (one thread) and ``pipeline_b`` (one thread). The stale-write check fails
+in ``messages_window_no_compare``, and the deadlock check in the four failing
+revision B runs, within ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +596,14 @@ compare. The stale-write check fails in ``messages_window_no_compare`` within
    * - the input register waits for the retries at a refresh end
        (``messages_repeat``)
      - wrap decided while a waiting write could go (111,207 states, 29 steps)
+   * - the hold on write decisions after the refresh ahead
+     - write decided behind the refresh that went ahead of a requested sweep
+       (1,317 states, 10 steps)
+   * - the same hold, and the check that fails without it
+     - second refresh ahead of a requested sweep (46,796 states, 34 steps)
+   * - a wait of 6 edges from priority to grant (``PRIORITY_WAIT`` 5)
+     - sweep start with priority waited too long for a slot (149,684 states,
+       12 steps)
 
 Findings
 --------
@@ -525,6 +705,43 @@ at the next edge and only the slot right behind needs forwarding, which is what
 ``mie_table`` relies on. In both timings at most one bank's buffer holds an
 entry at any edge.
 
+**The order rule of revision B deadlocks wherever it does not stand aside.**
+Each failing revision B run ends in a drain that cannot reach an idle engine.
+In ``messages_b_no_commit_aside`` (11 steps) the wrap of line 4 is taken and
+the write of line 0 behind it, the sweep is requested before the wrap is
+decided, so that the wrap's refresh goes ahead, and software commits. The
+refresh ends, the write of line 0 stays undecided, and the commit waits for
+it. The shortest trace needs no waiting wrap, because a commit waits for every
+write inside the engine, so the rule must stand aside for the write queue as
+well as for the wait buffer (case 24). ``messages_b_no_withdrawal_aside`` (11
+steps) is the same trace with a ring reset in place of the commit (case 25).
+In ``messages_b_no_refusal_aside`` (57 steps) two requested sweeps take region
+0 to its last epoch, a third request is made, the wrap of line 4 goes ahead of
+it, and the sweep is refused at the end of that refresh, with the write of
+line 0 held (case 26). In ``messages_b_own_start_counted`` (26 steps) the
+sweep starts while the write of line 0 sits undecided in the input register,
+and the write is still held when the sweep ends (case 27).
+
+**Without the hold a stream of wraps goes ahead of the sweep.** With the hold
+on write decisions taken out, the first write decided after the refresh ahead
+ends fails the order check (10 steps). With that check off as well, line 0 is
+written up to its wrap after the refresh of line 4's region went ahead, and
+its refresh is a second one ahead (34 steps, case 28). A write whose slot was
+granted as the refresh ahead ended must be held too (case 30).
+
+**The start waits 6 edges at most once it has priority.** ``pipeline_b``
+reaches a wait of 6 edges and no more, and with ``PRIORITY_WAIT`` at 5 it
+fails in 12 steps. A read is granted on one phase and a refresh slot on the
+other at the two edges before priority, so the first free slot comes 6 edges
+after the first edge with priority. This is the 7 edges from priority to grant
+of the Interface specification, section Sweep start in revision B (case 29).
+
+**The reference model's revision A starts a sweep that a commit holds back.**
+``model/mie_model.py`` starts a pending sweep once no write waits, even while a
+commit is pending with the engine disabled, where the core holds it back
+(``sweep_hold``) and carries out the commit first. Its revision B switch holds
+the sweep as the core does, and revision A is left as it was.
+
 Decisions in the models
 -----------------------
 
@@ -554,6 +771,24 @@ specification.
    return, the first one's counter is held and the second is compared with
    it, which marks the refresh exactly when comparing both with the refresh
    return would.
+9. In revision B the sweep may start in any step in which it is eligible. The
+   slot rule's timing is left to the derivation, and every order that it
+   allows is explored.
+10. The hold of revision B stops both the input register and the wait
+    buffer's retries, and a write in the input register that must wait is not
+    moved to the wait buffer while it lasts. The RTL turns such a write back
+    in its modify stage, which has the same outcome.
+11. When the sweep starts, the retries left from the last refresh end are
+    those waiting writes that can still go, since the RTL tries each released
+    write once and a wrap then waits for the sweep's end.
+12. The flag of the refresh ahead is kept through a commit, so after the
+    commit the sweep starts before any write is decided. Refreshes started
+    while the rule stands aside for a commit are not counted by the order
+    check.
+13. Software commits only while no write is on ``ee_wr``, because a disabled
+    engine never takes it.
+14. A refused sweep drops the request and the model goes on, because the
+    waiting writes after a refusal are what revision B must get right.
 
 Cases for the testbench
 -----------------------
@@ -563,7 +798,12 @@ before the refresh. Each encryption-engine write uses the counter and epoch of
 its last read of the line. Cases 1 to 9 and 14 to 23 come from the message
 model and cases 10 to 13 from the pipeline model. Cases 1, 9, 14, 15, 21, 22
 and 23 follow counterexamples. Case 1 is the earlier form of the deadlock,
-whose write on ``ee_wr`` the wait buffer now takes.
+whose write on ``ee_wr`` the wait buffer now takes. Cases 24 to 30 hold for
+revision B alone. They come from the revision B runs, 29 from ``pipeline_b``
+and the others from the message model, and all but 29 follow
+counterexamples. Region C has lines C0 and C1. In revision B case 19 ends in
+another order: B0's wrap starts the refresh of B ahead of the requested sweep,
+the sweep starts when that refresh ends, and A0's wrap starts last.
 
 1. **Write waits while a verified read is held.** Read A0, and have the
    controller accept it and hold the return. Request a sweep of region A and
@@ -686,6 +926,54 @@ whose write on ``ee_wr`` the wait buffer now takes.
     two may go in either order with the same outcome. Repeat with a write of
     A2 on ``ee_wr`` as the refresh ends. Expected: B0's wrap starts the
     refresh of B before A2's write is decided.
+24. **Commit pending as the refresh ahead ends.** Present a wrap of B0 and
+    request a sweep of region A so that the core holds the request before the
+    wrap is decided, which makes the refresh of B the refresh ahead. While it
+    runs, have a wrap of C0 wait in the wait buffer and a write of C1 sit in
+    the write queue. Clear ``CTRL.enable``, commit a new key, and let the
+    refresh of B end. Expected: C0's wrap starts the refresh of C and C1 is
+    stored and reported, as in revision A, the commit is carried out once the
+    refresh of C has ended and nothing is inside, and the sweep of A then
+    starts on the cleared table. Repeat with the commit made while the engine
+    is still enabled. Expected: the sweep of A makes its first request within
+    20 cycles of edge A of the refresh of B, before C0's wrap and C1 are
+    decided, and the commit waits until ``CTRL.enable`` is cleared.
+25. **Ring reset behind the refresh ahead.** As case 24 without the commit,
+    with a ring reset that takes effect before edge A of the refresh of B.
+    Expected: no sweep of A starts, ``STATUS.sweep_pending`` reads
+    0, C0's wrap starts the refresh of C when the refresh of B ends, and C1 is
+    stored and reported.
+26. **Sweep refused behind the refresh ahead.** Set region A's entry to epoch
+    2^24 − 1 in the table SRAM, since that many refreshes cannot be run, and
+    repeat case 24 without the commit. Expected: when the refresh of B ends the
+    sweep is refused with a fault of kind 4 and A's first line,
+    ``STATUS.sweep_pending`` clears, C0's wrap starts the refresh of C, and C1
+    is stored and reported.
+27. **Sweep started ahead of waiting writes.** Keep writes asking for slots
+    and have a wrap of B0 wait from the end of an earlier refresh, so that a
+    requested sweep of A takes priority at age 43 and starts ahead of them.
+    Expected: the sweep's first request within 64 cycles of edge T, the writes
+    decided meanwhile follow the line states of the sweep, and when the sweep
+    ends B0's wrap starts the refresh of B and no write is held.
+28. **Stream of wraps in other regions.** Request a sweep of A while a
+    refresh of B runs, and present wraps in new regions on ``ee_wr``, one as
+    each refresh ends and others whenever the port is ready. Expected: one
+    refresh at most goes ahead (``FIGURE sweep_refreshes_ahead`` at most 1),
+    the sweep's first request comes within 20 cycles of edge A of that
+    refresh, and the wraps that follow wait for the sweep's end.
+29. **Slot rule under full load.** Keep every slot busy with demand reads and
+    writes and no refresh running, and request sweeps at every offset of the
+    slot pattern, and also behind a running refresh. Expected: each first
+    request within 64 cycles of edge T, and within 55 cycles of C in
+    simulation. The worst case needs grants on both phases at the two edges
+    before priority and, behind a refresh, at edge A and the edge after it.
+30. **Write decided as the refresh ahead ends.** As case 28, with a write of
+    C1, and in a second run a wrap of C1, taken on ``ee_wr`` at each offset
+    from 12 cycles before edge A of the refresh ahead to 2 cycles after it.
+    Expected: C1 is decided before the refresh ahead ends or after the sweep
+    of A has started, never in between, so a wrap of C1 waits for the
+    sweep's end and never starts a refresh ahead of it, and C1's done pulse
+    keeps the order of its line.
 
 Running the models
 ------------------
@@ -693,6 +981,6 @@ Running the models
 ``make model`` runs them, or ``make -C model/murphi`` alone. ``rumur`` comes
 from the distribution's package (version 2025.02.02 here). A run that ends
 without its expected verdict, runs over five minutes (``TIME_LIMIT``, in
-seconds) or cannot be built fails the target. The three failing variants fail
+seconds) or cannot be built fails the target. The seven failing variants fail
 the target when they do not find their error. Each trace is in
 ``build/model/RUN.log``.

@@ -207,9 +207,12 @@ class _Write:
 
 
 class Engine:
-    def __init__(self, node_id=0):
+    def __init__(self, node_id=0, revision="A"):
         _check_width(node_id, 5, "ring_node_id")
+        if revision not in ("A", "B"):
+            raise ValueError(f"revision {revision!r}, expected A or B")
         self.node_id = node_id
+        self.revision = revision
         self.table = [[0] * TABLE_WORDS for _ in range(TABLE_BANKS)]
         self._done_pulses = []
         self._clear_ring()
@@ -225,6 +228,7 @@ class Engine:
         self.fault_kind = 0
         self.fault_addr = 0
         self.epoch_exhausted = False
+        self.sweep_ahead = False
         self._waiting = []
         self._undecided = collections.deque()
         self._demand_writes = collections.deque()
@@ -240,6 +244,7 @@ class Engine:
         self.commit_refused = False
         self.sweep_pending = False
         self._sweep_request_region = 0
+        self.sweep_ahead = False
 
     def core_reset(self):
         self._clear_core()
@@ -407,6 +412,8 @@ class Engine:
             if refresh is not None:
                 return WriteOutcome(WAITS, None)
             self.refresh = self._new_refresh(region, offset)
+            if self.revision == "B" and self.sweep_pending:
+                self.sweep_ahead = True
             write.wrapping = True
             return self._forward(write, ecc_field(0, self._tag(write.addr, write.data, 0, expected + 1)))
 
@@ -540,6 +547,7 @@ class Engine:
     def _start_sweep(self):
         region = self._sweep_request_region
         self.sweep_pending = False
+        self.sweep_ahead = False
         if self.entry(region)[0] == EPOCH_LAST:
             self._log_fault(FAULT_EPOCH_EXHAUSTED, self.region_address(region))
             return
@@ -555,6 +563,16 @@ class Engine:
         self.key_written = 0
         self.commit_pending = False
 
+    # Revision B holds a requested sweep back while a commit is pending with
+    # the engine disabled, as the core does. Revision A does not.
+    def _sweep_eligible(self):
+        if not self.sweep_pending or not self.key_valid or self.refresh is not None:
+            return False
+        return self.revision == "A" or not (self.commit_pending and not self.enabled)
+
+    def _sweep_goes_first(self):
+        return self.revision == "B" and self.sweep_ahead and self._sweep_eligible()
+
     def _settle(self):
         progress = True
         while progress:
@@ -562,12 +580,15 @@ class Engine:
             if self.refresh is not None and self.refresh.complete():
                 self._end_refresh()
                 progress = True
+            if self._sweep_goes_first():
+                self._start_sweep()
+                progress = True
             if self._retry_waiting():
                 progress = True
             elif self._undecided and len(self._waiting) < WAIT_ENTRIES:
                 self._decide(self._undecided.popleft())
                 progress = True
-            if self.sweep_pending and self.key_valid and self.refresh is None and not self._waiting:
+            if self._sweep_eligible() and not self._waiting:
                 self._start_sweep()
                 progress = True
             if self.commit_pending and not self.enabled and self.idle:
@@ -715,6 +736,11 @@ class ShortSweepEngine(Engine):
     # scenarios write no line outside that part, and such a line counts 0.
     def _sweep_length(self, wrapping):
         return SHORT_SWEEP - 1 if wrapping else SHORT_SWEEP
+
+
+class ShortSweepEngineB(ShortSweepEngine):
+    def __init__(self, node_id=0):
+        super().__init__(node_id, revision="B")
 
 
 def preset_entry(engine, region, epoch, digest):
@@ -1224,6 +1250,100 @@ def scenario_waiting_wraps(check):
     check.expect(engine.take_done() == [other_wrap, new_wrap] and engine.fault_count == 0, "both reported")
 
 
+def _sweep_order_setup(bench, regions, requested):
+    wraps = [bench.address(region, 0) for region in regions[1:]]
+    for region in regions + [requested]:
+        bench.initialize(region, range(SHORT_SWEEP))
+    for addr in wraps:
+        for _ in range(COUNTER_MAX - 1):
+            bench.update(addr)
+    bench.engine.request_sweep(regions[0])
+    bench.engine.take_done()
+    for addr in wraps:
+        bench.read(addr)
+        bench.write(addr, 1)
+    return wraps
+
+
+def scenario_sweep_order_b(check):
+    # one refresh goes ahead of the requested sweep, then the sweep, then the
+    # wrap that waited behind both
+    bench = Bench(engine_class=ShortSweepEngineB)
+    engine = bench.engine
+    swept, first, second, requested = 120, 121, 122, 123
+    first_wrap, second_wrap = _sweep_order_setup(bench, [swept, first, second], requested)
+    check.expect(engine.waiting_writes == [first_wrap, second_wrap], "two wraps wait")
+    engine.request_sweep(requested)
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == first and engine.sweep_ahead,
+                 "oldest waiting wrap goes ahead of the request")
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == requested,
+                 "the sweep starts before the second wrap")
+    check.expect(engine.waiting_writes == [second_wrap] and not engine.sweep_pending, "second wrap waits again")
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == second, "then the second wrap")
+    bench.deliver()
+    check.expect(engine.take_done() == [first_wrap, second_wrap] and engine.fault_count == 0, "both reported")
+
+    # refused at the last epoch, and the waiting wrap is tried at once
+    bench = Bench(engine_class=ShortSweepEngineB)
+    engine = bench.engine
+    first_wrap, second_wrap = _sweep_order_setup(bench, [swept, first, second], requested)
+    preset_entry(engine, requested, EPOCH_LAST, 0)
+    engine.request_sweep(requested)
+    bench.run_refresh()
+    bench.deliver()
+    bench.run_refresh()
+    check.expect((engine.fault_count, engine.fault_kind, engine.fault_addr)
+                 == (1, FAULT_EPOCH_EXHAUSTED, bench.address(requested, 0)), "sweep refused at the last epoch")
+    check.expect(engine.refresh is not None and engine.refresh.region == second and not engine.sweep_pending,
+                 "waiting wrap starts after the refusal")
+
+    # a commit pending as the refresh ahead ends
+    bench = Bench(engine_class=ShortSweepEngineB)
+    engine = bench.engine
+    first_wrap, second_wrap = _sweep_order_setup(bench, [swept, first, second], requested)
+    engine.request_sweep(requested)
+    bench.run_refresh()
+    engine.write_key(OTHER_KEY, TEST_BASE)
+    engine.ring_write(REG_CTRL, 0)
+    engine.commit()
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == second and engine.commit_pending,
+                 "waiting wrap goes first while the commit is pending")
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(not engine.commit_pending and engine.key == OTHER_KEY, "commit done once idle")
+    check.expect(engine.refresh is not None and engine.refresh.region == requested, "then the sweep")
+
+    # a ring reset withdraws the request, and the waiting wrap goes
+    bench = Bench(engine_class=ShortSweepEngineB)
+    engine = bench.engine
+    first_wrap, second_wrap = _sweep_order_setup(bench, [swept, first, second], requested)
+    engine.request_sweep(requested)
+    bench.run_refresh()
+    engine.ring_reset()
+    check.expect(not engine.sweep_ahead, "ring reset clears the flag")
+    engine.ring_write(REG_CTRL, CTRL_ENABLE)
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == second, "waiting wrap goes")
+
+    # revision A keeps the request behind every waiting wrap
+    bench = Bench()
+    engine = bench.engine
+    first_wrap, second_wrap = _sweep_order_setup(bench, [swept, first, second], requested)
+    engine.request_sweep(requested)
+    bench.run_refresh()
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == second and engine.sweep_pending,
+                 "revision A: both wraps before the sweep")
+
+
 def scenario_hidden_rollback(check):
     bench = Bench()
     engine = bench.engine
@@ -1606,6 +1726,7 @@ SCENARIOS = [
     scenario_wait_buffer,
     scenario_same_line_order,
     scenario_waiting_wraps,
+    scenario_sweep_order_b,
     scenario_hidden_rollback,
     scenario_window_compare,
     scenario_replay,

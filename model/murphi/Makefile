@@ -8,8 +8,10 @@ BUILD ?= ../../build/model
 RUMUR_FLAGS = --threads $(THREADS) --pack-state off --colour off
 
 PASSING := messages messages_repeat messages_attack messages_outside messages_window pipeline \
-           pipeline_early
-FAILING := messages_deadlock messages_window_no_compare pipeline_no_forwarding
+           pipeline_early messages_b messages_b_commit messages_b_window pipeline_b
+FAILING := messages_deadlock messages_window_no_compare pipeline_no_forwarding \
+           messages_b_no_commit_aside messages_b_no_refusal_aside messages_b_no_withdrawal_aside \
+           messages_b_own_start_counted
 
 .PHONY: all $(PASSING) $(FAILING)
 
@@ -85,6 +87,62 @@ $(BUILD)/messages_deadlock.m: mie_messages.m | $(BUILD)
 	grep -q '^  EE_LINES: 4;' $@.tmp
 	mv $@.tmp $@
 
+# revision B of the sweep start, with commits and ring resets on one line of
+# writes, since two lines with them take most of the time limit
+$(BUILD)/messages_b.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  REVISION_B: false;/  REVISION_B: true;/' $< > $@.tmp
+	grep -q '^  REVISION_B: true;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_b_commit.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  REVISION_B: false;/  REVISION_B: true;/' \
+	    -e 's/^  COMMITS: false;/  COMMITS: true;/' \
+	    -e 's/^  WITHDRAWALS: false;/  WITHDRAWALS: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' $< > $@.tmp
+	grep -q '^  REVISION_B: true;' $@.tmp
+	grep -q '^  COMMITS: true;' $@.tmp
+	grep -q '^  WITHDRAWALS: true;' $@.tmp
+	grep -q '^  EE_LINES: 1;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_b_window.m: mie_messages.m | $(BUILD)
+	sed -e 's/^  REVISION_B: false;/  REVISION_B: true;/' \
+	    -e 's/^  COMMITS: false;/  COMMITS: true;/' \
+	    -e 's/^  WITHDRAWALS: false;/  WITHDRAWALS: true;/' \
+	    -e 's/^  ATTACKS: false;/  ATTACKS: true;/' \
+	    -e 's/^  EE_LINES: 2;/  EE_LINES: 1;/' \
+	    -e 's/^  STALE_WRITES_CHECKED: false;/  STALE_WRITES_CHECKED: true;/' \
+	    -e 's/^  WINDOW_READS_CHECKED: false;/  WINDOW_READS_CHECKED: true;/' $< > $@.tmp
+	grep -q '^  REVISION_B: true;' $@.tmp
+	grep -q '^  COMMITS: true;' $@.tmp
+	grep -q '^  WITHDRAWALS: true;' $@.tmp
+	grep -q '^  ATTACKS: true;' $@.tmp
+	grep -q '^  EE_LINES: 1;' $@.tmp
+	grep -q '^  STALE_WRITES_CHECKED: true;' $@.tmp
+	grep -q '^  WINDOW_READS_CHECKED: true;' $@.tmp
+	mv $@.tmp $@
+
+# each failing run takes out one place where the order rule stands aside
+$(BUILD)/messages_b_no_commit_aside.m: $(BUILD)/messages_b_commit.m
+	sed -e 's/^  ASIDE_FOR_COMMIT: true;/  ASIDE_FOR_COMMIT: false;/' $< > $@.tmp
+	grep -q '^  ASIDE_FOR_COMMIT: false;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_b_no_refusal_aside.m: $(BUILD)/messages_b_commit.m
+	sed -e 's/^  ASIDE_FOR_REFUSAL: true;/  ASIDE_FOR_REFUSAL: false;/' $< > $@.tmp
+	grep -q '^  ASIDE_FOR_REFUSAL: false;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_b_no_withdrawal_aside.m: $(BUILD)/messages_b_commit.m
+	sed -e 's/^  ASIDE_FOR_WITHDRAWAL: true;/  ASIDE_FOR_WITHDRAWAL: false;/' $< > $@.tmp
+	grep -q '^  ASIDE_FOR_WITHDRAWAL: false;' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/messages_b_own_start_counted.m: $(BUILD)/messages_b_commit.m
+	sed -e 's/^  OWN_START_EXCLUDED: true;/  OWN_START_EXCLUDED: false;/' $< > $@.tmp
+	grep -q '^  OWN_START_EXCLUDED: false;' $@.tmp
+	mv $@.tmp $@
+
 $(BUILD)/pipeline.m: mie_pipeline.m | $(BUILD)
 	cp $< $@
 
@@ -98,12 +156,24 @@ $(BUILD)/pipeline_no_forwarding.m: mie_pipeline.m | $(BUILD)
 	grep -q '^  FORWARDING: false;' $@.tmp
 	mv $@.tmp $@
 
+# with the table's own update timing
+$(BUILD)/pipeline_b.m: mie_pipeline.m | $(BUILD)
+	sed -e 's/^  PRIORITY_STARTS: false;/  PRIORITY_STARTS: true;/' \
+	    -e 's/^  EARLY_UPDATE: false;/  EARLY_UPDATE: true;/' $< > $@.tmp
+	grep -q '^  PRIORITY_STARTS: true;' $@.tmp
+	grep -q '^  EARLY_UPDATE: true;' $@.tmp
+	mv $@.tmp $@
+
 # the failing runs use one thread so that the trace is a shortest one, and
 # the run without forwarding reports several traces, since the lost write
 # is not the first error found
 $(BUILD)/messages_deadlock.checker: THREADS = 1
 $(BUILD)/messages_window_no_compare.checker: THREADS = 1
 $(BUILD)/pipeline_no_forwarding.checker: THREADS = 1
+$(BUILD)/messages_b_no_commit_aside.checker: THREADS = 1
+$(BUILD)/messages_b_no_refusal_aside.checker: THREADS = 1
+$(BUILD)/messages_b_no_withdrawal_aside.checker: THREADS = 1
+$(BUILD)/messages_b_own_start_counted.checker: THREADS = 1
 $(BUILD)/pipeline_no_forwarding.checker: RUMUR_FLAGS += --max-errors 4
 
 $(BUILD)/%.checker: $(BUILD)/%.m
@@ -123,6 +193,10 @@ $(PASSING): %: $(BUILD)/%.checker
 EXPECTED_messages_deadlock := deadlock
 EXPECTED_messages_window_no_compare := write made from a rolled-back read passed a sweep
 EXPECTED_pipeline_no_forwarding := invariant "no digest increment lost" failed
+EXPECTED_messages_b_no_commit_aside := deadlock
+EXPECTED_messages_b_no_refusal_aside := deadlock
+EXPECTED_messages_b_no_withdrawal_aside := deadlock
+EXPECTED_messages_b_own_start_counted := deadlock
 
 # a failing run must stop with exit status 1 on the error it is there to show
 $(FAILING): %: $(BUILD)/%.checker

@@ -39,6 +39,17 @@ const
   -- of its writes waits on ee_wr
   READS_WAIT_FOR_WRITES: false;
 
+  -- revision B of the sweep start, software commits and ring resets
+  REVISION_B: false;
+  COMMITS: false;
+  WITHDRAWALS: false;
+
+  -- where the order rule stands aside, each false in one failing run
+  ASIDE_FOR_COMMIT: true;
+  ASIDE_FOR_REFUSAL: true;
+  ASIDE_FOR_WITHDRAWAL: true;
+  OWN_START_EXCLUDED: true;
+
 type
   line_t: 0..LINE_LAST;
   region_t: 0..1;
@@ -178,6 +189,12 @@ var
   staged_counter: array [line_t] of counter_t;
   sweep_request: boolean;
 
+  -- refresh ahead of the sweep request
+  sweep_ahead: boolean;
+
+  -- disabled engine with a commit pending
+  commit_pending: boolean;
+
   -- counter of a demand return of a window line that came before the
   -- line's refresh return
   window_return: array [line_t] of boolean;
@@ -196,6 +213,9 @@ var
   -- writes not yet done, in ee_wr order, for the done check
   write_order: array [order_index_t] of order_t;
   write_order_count: order_count_t;
+
+  -- checker: a refresh has started ahead of the pending sweep request
+  seen_ahead: boolean;
 
 -- lines 2 and 3 are only swept, so their counters stay at zero, and the line
 -- of the other region is written once, with a wrapping write
@@ -487,8 +507,8 @@ end;
 
 function idle(): boolean;
 begin
-  if refresh.active | sweep_request | ee_wr.valid | write_in.valid | waiting_count > 0
-     | queue_count > 0 | mc_wr.valid | mc_rd.valid then
+  if refresh.active | sweep_request | commit_pending | ee_wr.valid | write_in.valid
+     | waiting_count > 0 | queue_count > 0 | mc_wr.valid | mc_rd.valid then
     return false;
   endif;
   for l: line_t do
@@ -497,6 +517,27 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+-- nothing inside the engine for a commit
+function commit_idle(): boolean;
+begin
+  if refresh.active | ee_wr.valid | write_in.valid | waiting_count > 0 | queue_count > 0
+     | mc_wr.valid | mc_rd.valid then
+    return false;
+  endif;
+  for l: line_t do
+    if mc_demand[l] | mc_refresh[l] | ee[l].phase = ee_reading | ee[l].phase = ee_writing then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- writes held behind a requested sweep
+function writes_held(): boolean;
+begin
+  return REVISION_B & sweep_ahead & !refresh.active & (!ASIDE_FOR_COMMIT | !commit_pending);
 end;
 
 procedure log_fault();
@@ -711,6 +752,9 @@ begin
   queue_count := 0;
   clear_refresh();
   sweep_request := false;
+  sweep_ahead := false;
+  commit_pending := false;
+  seen_ahead := false;
   attack := attack_none;
   undefine attack_line;
   undefine write_order;
@@ -742,6 +786,11 @@ begin
     endif;
     add_digest(l);
   case action_wrap:
+    if REVISION_B & sweep_request then
+      assert !seen_ahead | commit_pending "second refresh ahead of a requested sweep";
+      seen_ahead := true;
+      sweep_ahead := true;
+    endif;
     if r = 0 then
       start_refresh(r, (l + 1) % REGION_LINES, REGION_LINES - 1);
     else
@@ -764,8 +813,8 @@ end;
 ruleset l: line_t do
 
   rule "ee issues read"
-    !draining & (ee[l].phase = ee_idle | ee[l].phase = ee_holding) & !ee[l].repeat_pending
-    & ee_reads(l)
+    !draining & !commit_pending & (ee[l].phase = ee_idle | ee[l].phase = ee_holding)
+    & !ee[l].repeat_pending & ee_reads(l)
   ==>
   begin
     assert !mc_demand[l] "second demand read of a line";
@@ -779,7 +828,7 @@ ruleset l: line_t do
   end;
 
   rule "ee issues write"
-    !draining & ee[l].phase = ee_holding & !ee_wr.valid & ee_writes(l)
+    !draining & !commit_pending & ee[l].phase = ee_holding & !ee_wr.valid & ee_writes(l)
   ==>
   begin
     assert !write_in_flight(l, false) & (ee[l].repeat_pending | !write_in_flight(l, true))
@@ -801,8 +850,8 @@ ruleset l: line_t do
 
   -- the first of two writes for one read, which keeps the line held
   rule "ee writes line twice"
-    !draining & EE_REPEATS & !ee_faulted & ee[l].phase = ee_holding & !ee_wr.valid
-    & ee_reads(l)
+    !draining & !commit_pending & EE_REPEATS & !ee_faulted & ee[l].phase = ee_holding
+    & !ee_wr.valid & ee_reads(l)
   ==>
   begin
     assert !write_in_flight(l, false) & !write_in_flight(l, true) "second write of a line in flight";
@@ -860,12 +909,14 @@ end;
 -- refresh end only once every waiting write has been tried, so that the
 -- oldest waiting wrap starts the next refresh
 rule "engine decides write"
-  write_in.valid & waiting_count < WAIT_DEPTH & !end_retries
+  write_in.valid & waiting_count < WAIT_DEPTH & !end_retries & !writes_held()
   & (must_wait(write_in) | queue_count < QUEUE_DEPTH)
 ==>
 var
   index: order_index_t;
 begin
+  assert !(REVISION_B & seen_ahead & sweep_request & !refresh.active & !commit_pending)
+    "write decided behind the refresh that went ahead of a requested sweep";
   assert !(any_ready() & write_action(write_in) = action_wrap)
     "wrap decided while a waiting write could go";
   if must_wait(write_in) then
@@ -893,9 +944,11 @@ end;
 
 ruleset i: wait_index_t do
   rule "engine retries waiting write"
-    oldest_ready(i) & queue_count < QUEUE_DEPTH
+    oldest_ready(i) & queue_count < QUEUE_DEPTH & !writes_held()
   ==>
   begin
+    assert !(REVISION_B & seen_ahead & sweep_request & !refresh.active & !commit_pending)
+      "write decided behind the refresh that went ahead of a requested sweep";
     cover write_action(waiting[i]) != action_wrap | waiting_count > 1
       "waiting wrap starts a refresh while another write waits";
     cover !OTHER_REGION
@@ -956,17 +1009,84 @@ begin
   sweep_request := true;
 end;
 
--- a waiting write, or a wrap taken in the same step, goes first
+-- In revision A a waiting write, or a wrap taken in the same step, goes
+-- first. A pending commit holds the sweep back in both.
 rule "sweep starts"
-  sweep_request & !refresh.active & waiting_count = 0
-  & !(write_in.valid & write_action(write_in) = action_wrap)
+  sweep_request & !refresh.active & !commit_pending
+  & (REVISION_B | waiting_count = 0 & !(write_in.valid & write_action(write_in) = action_wrap))
+==>
+begin
+  cover !REVISION_B | waiting_count > 0 "sweep starts while a write waits";
+  cover !REVISION_B | waiting_wraps() > 0 "sweep goes ahead of a waiting wrap";
+  cover !REVISION_B | writes_held() "sweep starts while writes are held for it";
+  cover !REVISION_B | table[0].epoch = EPOCH_LAST & writes_held() "sweep refused while writes are held for it";
+  sweep_request := false;
+  seen_ahead := false;
+  if table[0].epoch = EPOCH_LAST then
+    if !REVISION_B then
+      restart();
+      return;
+    endif;
+
+    -- refused, and its fault of kind 4 needs no attack
+    if ASIDE_FOR_REFUSAL then
+      sweep_ahead := false;
+    endif;
+  else
+    sweep_ahead := false;
+    start_refresh(0, 0, REGION_LINES);
+    if !OWN_START_EXCLUDED then
+      sweep_ahead := true;
+    endif;
+  endif;
+
+  -- the writes that waited for the last refresh end are tried next
+  if REVISION_B then
+    end_retries := end_retries & any_ready();
+  endif;
+end;
+
+-- software disables the engine and commits while no write is on ee_wr
+rule "software commits"
+  COMMITS & !draining & !commit_pending & !ee_wr.valid
+==>
+begin
+  commit_pending := true;
+end;
+
+-- a new key and a cleared table, with a pending sweep request kept for after
+-- the commit
+rule "commit carried out"
+  commit_pending & commit_idle()
+==>
+var
+  request: boolean;
+  ahead: boolean;
+  seen: boolean;
+  drain: boolean;
+begin
+  request := sweep_request;
+  ahead := sweep_ahead;
+  seen := seen_ahead;
+  drain := draining;
+  restart();
+  sweep_request := request;
+  sweep_ahead := ahead;
+  seen_ahead := seen;
+  draining := drain;
+end;
+
+-- a ring reset withdraws the sweep request and drops a pending commit, and
+-- software enables the engine again
+rule "ring reset"
+  WITHDRAWALS & !draining & (sweep_request | commit_pending)
 ==>
 begin
   sweep_request := false;
-  if table[0].epoch = EPOCH_LAST then
-    restart();
-  else
-    start_refresh(0, 0, REGION_LINES);
+  commit_pending := false;
+  seen_ahead := false;
+  if ASIDE_FOR_WITHDRAWAL then
+    sweep_ahead := false;
   endif;
 end;
 
@@ -1307,3 +1427,22 @@ cover "write waits for a full wait buffer"
 
 cover "rolled-back read of a window line"
   ATTACKS -> (exists l: line_t do ee[l].stale & in_window(l) endexists);
+
+cover "refresh ahead of a requested sweep"
+  REVISION_B -> (refresh.active & sweep_ahead & sweep_request);
+
+cover "write held behind a requested sweep"
+  REVISION_B -> (writes_held() & (write_in.valid | waiting_count > 0));
+
+cover "waiting wrap held behind a requested sweep"
+  REVISION_B & OTHER_REGION -> (writes_held() & waiting_wraps() > 0);
+
+cover "sweep held by a pending commit"
+  COMMITS -> (commit_pending & sweep_request & !refresh.active);
+
+cover "commit pending at the end of the refresh ahead of a sweep"
+  REVISION_B & COMMITS -> (commit_pending & sweep_ahead & sweep_request & !refresh.active
+  & waiting_count > 0);
+
+cover "request withdrawn behind the refresh ahead of it"
+  REVISION_B & WITHDRAWALS -> (writes_held() & sweep_request & waiting_count > 0);

@@ -16,6 +16,10 @@ const
   -- false gives the table without forwarding
   FORWARDING: true;
 
+  -- revision B: sweep starts with priority, granted within PRIORITY_WAIT edges
+  PRIORITY_STARTS: false;
+  PRIORITY_WAIT: 6;
+
 type
   bank_t: scalarset(BANKS);
   index_t: scalarset(ENTRIES);
@@ -24,6 +28,7 @@ type
   phase_t: 0..1;
   busy_t: 0..PHASE_TURNS - 1;
   run_t: 0..REFRESH_SHARE - 1;
+  wait_t: 0..PRIORITY_WAIT + 1;
 
   entry_t: record
     epoch: epoch_t;
@@ -39,6 +44,7 @@ type
     kind: kind_t;
     bank: bank_t;
     index: index_t;
+    priority: boolean;
   end;
 
   stage_t: record
@@ -62,6 +68,11 @@ var
   demand: request_t;
   refresh: request_t;
   demand_run: run_t;
+
+  -- grants of the edge before, which hold back a start
+  write_recent: boolean;
+  refresh_recent: boolean;
+  priority_wait: wait_t;
 
   -- table pipeline
   address: stage_t;
@@ -135,6 +146,9 @@ begin
   clear_request(demand);
   clear_request(refresh);
   demand_run := 0;
+  write_recent := false;
+  refresh_recent := false;
+  undefine priority_wait;
   clear_stage(address);
   clear_stage(read);
   clear_stage(absorb);
@@ -161,6 +175,7 @@ ruleset b: bank_t; i: index_t do
     demand.kind := demand_read;
     demand.bank := b;
     demand.index := i;
+    demand.priority := false;
   end;
 
   rule "demand write arrives"
@@ -171,6 +186,7 @@ ruleset b: bank_t; i: index_t do
     demand.kind := demand_write;
     demand.bank := b;
     demand.index := i;
+    demand.priority := false;
   end;
 
   rule "refresh start arrives"
@@ -181,6 +197,19 @@ ruleset b: bank_t; i: index_t do
     refresh.kind := refresh_start;
     refresh.bank := b;
     refresh.index := i;
+    refresh.priority := false;
+  end;
+
+  rule "sweep start with priority arrives"
+    PRIORITY_STARTS & !refresh.valid
+  ==>
+  begin
+    refresh.valid := true;
+    refresh.kind := refresh_start;
+    refresh.bank := b;
+    refresh.index := i;
+    refresh.priority := true;
+    priority_wait := 0;
   end;
 
   rule "refresh close arrives"
@@ -191,6 +220,7 @@ ruleset b: bank_t; i: index_t do
     refresh.kind := refresh_close;
     refresh.bank := b;
     refresh.index := i;
+    refresh.priority := false;
   end;
 
 endruleset;
@@ -201,6 +231,7 @@ rule "refresh line arrives"
 begin
   refresh.valid := true;
   refresh.kind := refresh_line;
+  refresh.priority := false;
 end;
 
 rule "clock edge"
@@ -271,6 +302,13 @@ begin
   demand_waits := demand.valid;
   if busy[phase] > 0 then
     busy[phase] := busy[phase] - 1;
+  elsif refresh.valid & refresh.priority then
+    -- demand is held while the start waits, even in a slot that the start
+    -- cannot take
+    if !write_recent & !refresh_recent then
+      grant := refresh;
+      demand_run := 0;
+    endif;
   elsif demand.valid & refresh.valid & demand_run < REFRESH_SHARE - 1 then
     grant := demand;
     demand_run := demand_run + 1;
@@ -293,11 +331,23 @@ begin
         slots_since_refresh := slots_since_refresh + 1;
       endif;
     else
-      assert !demand_waits | slots_since_refresh = REFRESH_SHARE - 1
+      assert !demand_waits | slots_since_refresh = REFRESH_SHARE - 1 | grant.priority
         "refresh took more than one slot in four while demand waited";
+      if grant.priority then
+        assert priority_wait <= PRIORITY_WAIT "sweep start with priority waited too long for a slot";
+        undefine priority_wait;
+      endif;
       slots_since_refresh := 0;
       clear_request(refresh);
     endif;
+  endif;
+
+  if PRIORITY_STARTS then
+    if refresh.valid & refresh.priority then
+      priority_wait := priority_wait + 1;
+    endif;
+    write_recent := grant.valid & grant.kind = demand_write;
+    refresh_recent := grant.valid & grant.kind != demand_read & grant.kind != demand_write;
   endif;
 
   clear_stage(address);
@@ -342,3 +392,6 @@ cover "write buffer held by a read of another entry"
 
 cover "refresh slot while demand waits"
   address.valid & address.kind != demand_read & address.kind != demand_write & demand.valid;
+
+cover "sweep start with priority waits for a slot"
+  PRIORITY_STARTS -> (refresh.valid & refresh.priority & priority_wait = PRIORITY_WAIT);
