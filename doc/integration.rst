@@ -41,6 +41,9 @@ Views
      - the final layout as DEF
    * - ``scan_chains.txt``, ``scan_groups.txt``
      - scan chains and stagger groups, described under Test below
+   * - ``spare_cells.txt``
+     - spare cell clusters with their boxes, and each spare cell's instance,
+       master and origin, described under Spare cells below
 
 ``make views-check`` reads the views back in fresh timer sessions. It loads
 the abstract, both timing models and the netlist, links the block as a macro
@@ -223,3 +226,55 @@ line, each with the polarity of the data at its scan input (``true`` or
 subtree drives (register clock gates, flops and SRAM clocks), each with the
 number of flops behind it and the group that the RTL gave it. Chains are 1,335 or 1,336 flops long and
 none crosses groups, so none has a lockup latch.
+
+Spare cells
+-----------
+
+The layout carries 884 spare cells in 34 clusters, so that a late change of
+logic can be made in the metal layers alone. Every standard cell lies within
+25 um of a cluster (23.0 um at most on the placed layout). A cluster is about
+2.5 x 2.7 um and holds the 26 cells below. Clusters are named ``spare_NN``
+and their cells ``spare_NN_KIND_INDEX``, for example ``spare_17_xor2x1_3``.
+``spare_cells.txt`` lists every cluster and cell with its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a cluster
+     - master
+     - use
+   * - 3
+     - ``SDFHx1_ASAP7_75t_R``
+     - register bits, on the scan chains
+   * - 2, 1
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - count and compare
+   * - 2, 2, 2, 1, 1
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AND4x1`` (``_L``)
+     - control terms, carry and compare trees
+   * - 1 each
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``AO22x1``, ``OAI22x1`` (``_L``)
+     - complex gates, ``AO22x1`` with an inverter as a multiplexer
+   * - 2
+     - ``INVx2_ASAP7_75t_L``
+     - inversion, multiplexer select
+   * - 1, 1
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_L``
+     - hold delay, repeater
+   * - 1
+     - ``ICGx1_ASAP7_75t_SL`` (even clusters) or ``BUFx4_ASAP7_75t_SL`` (odd)
+     - clock gate or clock buffer
+   * - 2
+     - ``TIELOx1_ASAP7_75t_L``
+     - tie the cluster's unused inputs low
+
+Every spare cell is fixed and dont-touch, so the repairs leave it as it is.
+The gates have every input on one of their cluster's two tie nets
+(``spare_NN_tielox1_M_net``) and their outputs open. The spare flops are
+live scan cells: each takes the group clock of its region and ``scan_en``,
+lies on a scan chain of that group, and has its D input tied low. A change
+uses a flop by connecting its D input and adding loads to its QN net, which
+also feeds the next flop of the chain, so the chains and groups stay as they
+are. A gate is used by taking its inputs off the tie net and connecting them
+and its output. A tie net also gives a constant 0, and an inverter on it a 1.
+

@@ -209,6 +209,50 @@ placement with lengths equal within one flop, and none crosses a group, so no
 lockup latch is needed. Registers with a load enable of 16 bits or more are
 clock-gated, with the gate's test enable on ``scan_en``.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a late change of logic can be made in
+the metal layers alone. The mix follows from the changes that this block is
+likely to need:
+
+- a counter of up to 16 bits with its compare, which takes about one flop,
+  one XOR and one AND term a bit, and an AND tree for the compare,
+- a few gates of control beside any unit (NAND, NOR, AND, OR and the
+  AOI and OAI forms),
+- a hold or slew buffer on a path that the change makes short or long,
+- a clock buffer or a clock gate for a new register group.
+
+The kit has no multiplexer cell, so an AO22 with an inverter on its select
+serves as one. A cluster holds 3 scan flops, 2 XOR2, 1 XNOR2, 2 NAND2,
+2 NOR2, 2 AND2, 1 OR2, 1 AND4, one each of AOI21, OAI21, AOI22, AO22 and
+OAI22, 2 inverters, a BUFx2 and a BUFx4, a clock gate or a clock buffer in
+alternate clusters, and 2 tie cells, 26 cells in all. The gates are LVT, so
+that a change on a long spare path keeps some margin, and the clock cells
+SLVT like the tree's.
+
+The clusters are placed by ``flow/spare_cells.tcl`` after global placement.
+A cluster goes to each point of a 7 x 5 lattice over the core that falls on
+free rows, which puts every free site within 24 um of one where no macro is
+in the way. Around the macros, the free site farthest from every cluster
+gets a cluster of its own while it is more than 23 um from one, which leaves
+2 um for the cells that placement and repair move or add. The placed layout
+then has 34 clusters, and every standard cell lies within 23.0 um of one
+(limit 25 um). The 884 spare cells are 1.0% of the 89,148 cells of the final
+layout (limit 2%) and take 121 um², 0.8% of the cell area. Spare cells are
+fixed and dont-touch, their gate inputs are tied low and their outputs are
+open.
+
+The spare flops are clocked and on the chains now. Each takes the group
+clock of its region and joins a chain of that group by placement, with its
+D input tied low. A change that uses one connects its D input and adds loads
+to its QN net, which also feeds the next flop of the chain, so after any such
+change every flop is still on one of the 16 chains, the chains keep their
+lengths (1,342 to 1,343 flops), and no chain crosses a group. Tied flops that
+are connected by metal when used would need a clock branch and a new chain
+link for each, and would leave the chains unbalanced by the number of flops
+used in each chain and group. The choice costs the clock power of 102 flops.
+
 Power
 -----
 
