@@ -292,6 +292,23 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      - 0
      - 15,197
+   * - ``flow_spare``
+     - GDS and ECO (no endpoint to mend), 884 spare cells in 34 clusters
+     - met
+     -
+     - met
+     -
+     - 0
+     - 15,317
+   * - ``spare_record``
+     - partial sign-off of ``flow_spare`` with ``--record``, every check
+       passed
+     - +38.6
+     -
+     - +5.1
+     -
+     -
+     - 15,317
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -1064,4 +1081,80 @@ and 20 of 20 in control logic. ``make views`` built every view, and
 ``make views-check`` read back the abstract (245.160 x 165.240 um, 2,534
 signal pins and 15 bumps on M9), both timing models and the netlist with each
 mode's constraints. The excerpt is ``runs/signoff/release11.txt``.
+
+Spare cells (``flow_spare``, ``spare_record``)
+-----------------------------------------------
+
+Spare cells were added to the layout of release 1.1 by
+``flow/spare_cells.tcl``, sourced after global placement and before the
+chains are stitched. Of the 35 points of the 7 x 5 lattice, 26 fell on free
+rows, and 8 more clusters were added around the macros for free sites that
+were more than 23 um from any cluster, the farthest 33.3 um::
+
+  [INFO FLW-0962] spare_26 added for free sites 33.3 um from the others
+  [INFO FLW-0964] 884 spare cells (102 flops) in 34 clusters, 1.12% of 79144 cells, every free site within 22.9 um of a cluster
+  [INFO FLW-0928] 4155 clock sinks in 4 groups of 5369, 5368, 5368, 5368 flops, 16 chains of 1342 to 1343
+
+A first trial without the added clusters (the lattice alone, with centres on
+macros moved to the nearest free sites) left 42 cells of the global
+placement more than 25 um from a cluster, the farthest 38.5 um, and put two clusters side by
+side at the table's edge, so coverage is now judged on the free sites and
+clusters are added where it fails. The floorplan check then found every
+placed cell within 23.0 um of a cluster. It was seen to fail on a copy of the
+placed DEF without clusters 10 to 13: "4626 cells lie over 25 um from a spare
+cluster, the farthest 34.6 um". The structure check needed no ``[[allow]]``
+entry for the tied inputs and open outputs (partial run ``spare_structure``,
+6 of 6), and ``equiv``, ``rtl`` and ``crossings`` passed on the placed and
+routed layout with the spare flops on the chains (``spare_equiv``, 142 s,
+183 s and 190 s).
+
+The layout was built again from global placement. Global placement itself
+is unchanged, and the spare clusters moved the cells that detailed placement
+found on their sites, so the repairs and the tree came out differently. The
+sign-off figures of ``spare_record`` moved against ``mesh_record`` as below,
+and were recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mesh_record``
+     - ``spare_record``
+     - cause
+   * - ``cell_area_um2``
+     - 15,196.6
+     - 15,317.1
+     - the spare cells (120.7 um²); the rest of the layout is 0.2 um² smaller
+   * - ``setup_slack_ns``
+     - 0.067759
+     - 0.038637
+     - the new detailed placement: the worst path at SS is now the check
+       counter's sum in the refresh sequencer, from
+       ``u_read_path.input_tag[0]`` through eleven adder cells to
+       ``u_refresh.check_count[11]``, 38.6 ps; it is logic-bound (1.04 ns of
+       cells and wire) and was not mended, since slack is positive
+   * - ``hold_slack_ns``
+     - 0.004574
+     - 0.005061
+     - the new placement; the worst hold path at FF is a scan input of the
+       write queue (``u_write_path.g_entry[3].data[411]``)
+   * - ``power_mw``
+     - 71.1547
+     - 71.0811
+     - the new layout's tree and repairs; the 102 spare flops' clock pins
+       are inside the difference
+   * - ``wire_length_um``
+     - 1,092,840
+     - 1,094,850
+     - the new placement and the spare tie nets, 0.2% more wire
+
+The own checks on ``flow_spare`` passed: scan shift through 16 chains of
+1,342 to 1,343 flops (21,475 scan flops, none out of its slot), the
+four-state reset check on the RTL and both netlists, clock insertion 279.4
+to 309.6 ps at SS with 30.2 ps of skew (180.4 to 206.0 ps, 25.6 ps at FF),
+shift group edges within −16.6 to +13.6 ps of their slots, SLVT 4.3% of
+cells, hold buffers 3.93% of cell area, utilization 59.8% placed and 62.0%
+final. The drop at 1.25 times full load was 1.43% on VDD and 1.66% on VSS
+(vectorless 38.2 mW against 29.9 mW from the netlist), and in shift 0.96%
+and 1.02%.
 

@@ -12,16 +12,16 @@ mie,bench_wrap_overlap_write_rate_gbps,5.111
 mie,bench_wrap_review_stall_cycles,15
 mie,bench_wrap_review_write_rate_gbps,5.098
 mie,bench_wrap_stall_cycles,11
-mie,cell_area_um2,15196.6
+mie,cell_area_um2,15317.1
 mie,core_area_um2,38756
 mie,die_area_um2,40510.2
 mie,excepted_endpoints,1312
 mie,exceptions,8
-mie,hold_slack_ns,0.004574
+mie,hold_slack_ns,0.005061
 mie,max_delays_ns,7.426
 mie,period_ns,1.176
-mie,power_mw,71.1547
-mie,setup_slack_ns,0.067759
+mie,power_mw,71.0811
+mie,setup_slack_ns,0.038637
 mie,synth_cells,69361
 mie,timed_endpoints,133734
-mie,wire_length_um,1.09284e+06
+mie,wire_length_um,1.09485e+06
