@@ -4,9 +4,10 @@ Design review
 The Design plan was reviewed against the requirements before design work
 started, by working concrete cases through it. Each fault found is listed
 below with the change made and the test or run that covers it. A second
-reading of the plan added the cases from row 14 on, and a review of the wait buffer and
-of the sweep window added those from row 20 on. The covering tests are named
-by their bench run (``+test=NAME``), protocol model or flow script.
+reading of the plan added the cases from row 14 on, a review of the wait
+buffer and of the sweep window those from row 20 on, and a review of revision
+B those from B1 on. The covering tests are named by their bench run
+(``+test=NAME``), protocol model or flow script.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,149 @@ by their bench run (``+test=NAME``), protocol model or flow script.
        cost of one epoch a region. No bound is claimed.
      - bench ``wrap_wait`` (sweep rate with no demand, which sets the time
        of a pass)
+   * - B1
+     - A sweep is pending when a refresh starts and a wrap waits. Software
+       disables the engine and commits, so the sweep cannot start. At the
+       end of the refresh the order rule holds the wrap, the commit waits for
+       it, and the wrap waits for a refresh end that never comes.
+     - high
+     - The order rule stands aside while a commit holds sweeps back or a
+       clear runs.
+     - ``messages_b_commit``, ``messages_b_no_commit_aside`` (deadlock
+       without the rule) and case 24 (Protocol models, section Cases for the
+       testbench, like every case below)
+   * - B2
+     - The sweep is refused at the last epoch, a ring reset withdraws the
+       request, or the sweep's own start sets the flag, so no refresh starts
+       and the held wraps are never tried.
+     - high
+     - The waiting writes are tried as at a refresh end once the start is
+       decided (started or refused) or the request is withdrawn, and the
+       sweep's own start is not a refresh ahead.
+     - ``messages_b_no_refusal_aside``, ``messages_b_no_withdrawal_aside``,
+       ``messages_b_own_start_counted`` and cases 25 to 27
+   * - B3
+     - With no write waiting, the first queue write decided after a refresh
+       ends wraps and starts the next refresh before the sweep's start
+       reaches its slot, and this can repeat at every refresh end.
+     - high
+     - At most one refresh that starts after the request goes ahead of it,
+       and from its end no write is decided until the sweep's start is
+       decided.
+     - ``FIGURE sweep_refreshes_ahead``, cases 28 and 30, and the order
+       checks of ``messages_b``
+   * - B4
+     - No committed script inserts spare cells, so a metal-only change on
+       the release 1.1 database has no spares, and spares added by the change
+       break ``base_layers``.
+     - medium
+     - Release 1.2 is revision A with spare cells, signed off on its own,
+       and the change (release 1.3) starts from its routed database with its
+       scripts unchanged.
+     - the release 1.2 sign-off run, and the ``frozen`` check of the ECO's
+       run
+   * - B5
+     - Slots are granted one in two cycles at most and a start is decided two
+       cycles after its grant, so priority at age 63 can start the sweep at
+       edge 72 after it became eligible.
+     - medium
+     - The bound is on the first refresh request at the ports, and the age of
+       43 is derived from the slot spacing and the pipeline depth.
+     - ``FIGURE sweep_start_cycles``, case 29 and ``pipeline_b``
+   * - B6
+     - A commit with ``CTRL.enable`` clear reaches the core about 20 cycles
+       after a request, holds the sweep back and clears its age. After the
+       table clear the first request comes about 330 cycles after C, with no
+       refresh to move T. After a core reset a request waits for the first
+       commit, thousands of cycles.
+     - medium
+     - T also takes, for each commit, the first core edge after the fifth
+       ``clk_ring`` edge that follows the rise of ``mc_rd_ready`` at its end.
+       This replaces the ring edge of ``STATUS.commit_pending``, which the
+       ports do not show.
+     - case 31
+   * - B7
+     - A core reset while the core holds a request was said both to withdraw
+       the request and to keep it, and allowed a ring that keeps
+       ``STATUS.sweep_pending`` set with no request in the core, which would
+       stop every later sweep.
+     - medium
+     - The ring keeps the request, the core takes it again when the reset
+       ends, and the sweep runs after the next commit, counted from its end.
+       The revision A ring already does this. Resets and Requests that meet
+       state it, with the case of a start decided just before the reset.
+     - case 32
+   * - B8
+     - When the last swept line of a refresh fails, the refresh ends a
+       bounded time after that line's check with no write-back, and no bound
+       was given for the sweep behind it. Edge A also named a wrapping write,
+       which a requested sweep does not have.
+     - low
+     - When only the last line fails, with interrupts enabled and no earlier
+       fault, A is the later of the edge after the last acceptance on
+       ``mc_wr`` and the rise of ``irq_fault`` for the fault. Other refreshes
+       whose last line fails are exempt, since their end is not seen at the
+       ports. A names the wrapping write only where there is one.
+     - case 33
+   * - B9
+     - A request made right after a refused sweep is passed on only when the
+       previous handshake ends, which was bounded only from a first refresh
+       request that a refused sweep never makes, while C still counted from
+       R + 1. The refused sweep itself broke the Slot rule.
+     - low
+     - The handshake ends within 8 ``clk_ring`` cycles of the start's
+       decision or refusal. T takes the eighth ``clk_ring`` edge after the
+       previous sweep's first request, or after its edge T + 62 if it was
+       refused. A refused sweep is exempt from the Slot rule and its refusal
+       is decided within 62 cycles of T.
+     - cases 26 and 34
+   * - B10
+     - "Unless a wrap starts a refresh first" exempted the trials in which
+       T already moves to edge A of the wrap's refresh, which the Figures
+       count.
+     - low
+     - The clause is deleted.
+     - ``FIGURE sweep_start_cycles`` over the trials of case 28
+   * - B11
+     - A wrap granted at the edge at which the age reaches 43 is decided two
+       edges later and starts the refresh ahead, with its first request 4
+       cycles after that edge, where the text allowed only a write decided
+       before the sweep took priority.
+     - low
+     - Order rule and Requests that meet name the grant, at or before the
+       edge at which the age reaches 43, and the 4 cycles.
+     - case 35
+   * - B12
+     - With three wraps waiting for the refresh ahead, a write turned back by
+       the hold is decided 23 cycles after its first decision, not within 9.
+       Its rank against the waiting writes and the queue, and the order of its
+       done pulse, were not stated.
+     - low
+     - The turned-back write counts as a write that waited for the refresh
+       ahead. It is tried after those writes in ``ee_wr`` order and before
+       the queue, and its done pulse may follow later writes of other lines.
+       The Design plan gives the added hold in refreshes and slots.
+       ``grant_history`` in ``mie_slot`` holds the closing slot's phase for
+       8 cycles, so at most one write is turned back.
+     - case 30
+   * - B13
+     - The plan's flag is set by a wrap while a commit holds sweeps back, but
+       the specification did not count such a refresh. After the commit the
+       hardware takes priority at once where the specification expected the
+       age of 43.
+     - low
+     - The specification follows the smaller hardware. Such a refresh is
+       recorded as a refresh ahead, and the flag has no ``sweep_hold`` term.
+     - case 24, and ``messages_b_commit``, whose flag is set the same way
+       and which covers a refresh ahead recorded under a pending commit
+   * - B14
+     - No neighbour rule bounds refresh-return latency. With returns 4,000
+       cycles after their request the sweep runs at about 62.5 cycles a line,
+       and a requested sweep takes about 1.02 million cycles, not the
+       524,288 given as the added hold.
+     - low
+     - The hold is stated in refreshes and slots, and in cycles only for a
+       controller that returns refresh reads within 448 cycles and keeps
+       ``mc_wr_ready`` high.
+     - no test, the figures are derived in the Design plan, section Waiting
+       writes

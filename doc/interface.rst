@@ -592,35 +592,58 @@ A requested sweep is eligible while the core holds the request, the key is
 valid, no refresh runs, no clear runs and no commit holds sweeps back. A commit
 holds sweeps back while it is pending with ``CTRL.enable`` clear, since only
 then can it be carried out (see Commit). The request is held by the core from
-the time it crosses from the ring until the sweep's start is decided or the
-request is withdrawn.
+the time it crosses from the ring until the sweep's start is decided or a ring
+reset withdraws the request. A core reset drops the core's copy and not the
+ring's, so the core takes the request again when the reset ends (see Resets).
 
 The crossing is counted from the ring transfer. Let R be the ``clk_ring``
 rising edge at which the engine takes the data word of a ``CMD`` write with
 bit 1 set, and C the first ``clk_core`` rising edge after the next
 ``clk_ring`` rising edge, R + 1. The ring passes the request on at R + 1 when
-no commit is pending and it has seen the end of the previous request's
-handshake, which ends at most 8 ``clk_ring`` cycles after the previous
-requested sweep's first ``mc_rf`` request. The core's two-flop synchronizer
-then holds the request from edge C + 1, or from C + 2 when its first flop
-resolves late, which a simulation never shows. For a request held in the ring
-by a commit, R is the ``clk_ring`` edge at which the ring clears
-``STATUS.commit_pending``.
+no commit is pending and the previous request's handshake has ended, and
+otherwise at the first ``clk_ring`` edge at which both hold. The handshake
+ends at most 8 ``clk_ring`` cycles after the previous request's start or
+refusal is decided (6 in simulation), and at once with a ring reset. The
+core's two-flop synchronizer holds a request passed at R + 1 from edge C + 1,
+or from C + 2 when its first flop resolves late, which a simulation never
+shows.
 
 Slot rule
 ~~~~~~~~~
 
-An eligible sweep makes its first refresh request (``mc_rf_valid`` rising with
-line 0 of the region and ``mc_rf_tag`` 0) at most 64 ``clk_core`` cycles after
-edge T, unless a wrap starts a refresh first. T is the later of C and edge A of
-the last refresh that runs at C or starts after it and before the sweep. Edge A
-is the edge at which ``mc_wr`` accepts the last of that refresh's write-backs
-and its wrapping write. A refresh whose last swept line fails its check ends
-with no transfer at the ports, and the bound is stated only for refreshes whose
-last line passes. As in revision A, the first request is not made while a
-tagged write of line 0 of the region waits for the controller (see Refresh). It
-then comes within 2 cycles of that write's acceptance on ``mc_wr`` if that is
-later than T + 64.
+A requested sweep that is neither refused nor withdrawn makes its first refresh
+request (``mc_rf_valid`` rising with line 0 of the region and ``mc_rf_tag`` 0)
+at most 64 ``clk_core`` cycles after edge T. T is the latest of these edges:
+
+- C.
+- Edge A of the last refresh that runs at C or starts after it and before the
+  sweep. Edge A is the edge at which ``mc_wr`` accepts the last of that
+  refresh's write-backs and its wrapping write, if it has one.
+- For each commit carried out before the sweep starts, the first ``clk_core``
+  edge after the fifth ``clk_ring`` rising edge that follows the rise of
+  ``mc_rd_ready`` at the end of the commit. This counts a request that the
+  core holds through the commit, one that the ring holds back for it, and one
+  that waits for a valid key after a core reset.
+- For the request that follows a requested sweep, the first ``clk_core``
+  edge after the eighth ``clk_ring`` rising edge that follows that sweep's
+  first ``mc_rf`` request, or that follows its edge T + 62 if it was refused.
+
+A refresh whose last swept line fails its check does not write that line back,
+so the end of its sweep is marked at the ports only by the fault. When that
+line is the only one of the refresh that fails, ``CTRL.interrupt_enable`` is
+set and ``FAULT_COUNT`` is zero before the fault, edge A of the refresh is the
+later of two edges: the edge after the last acceptance of its write-backs and
+wrapping write, and the edge at which ``irq_fault`` rises for the fault. Any
+other refresh whose last line fails ends unseen at the ports, and no bound is
+given for a sweep behind it.
+
+As in revision A, the first request is not made while a tagged write of line 0
+of the region waits for the controller (see Refresh). It then comes within 2
+cycles of that write's acceptance on ``mc_wr`` if that is later than T + 64. A
+refused sweep makes no refresh request. Its refusal is decided at most 62
+cycles after T, two edges before a started sweep would make its request, and
+``irq_fault`` rises one edge after the decision when ``CTRL.interrupt_enable``
+is set and ``FAULT_COUNT`` was zero.
 
 The sweep's age counts the ``clk_core`` edges at which it has been eligible,
 from zero each time it becomes eligible. At age 43 the sweep takes priority.
@@ -646,9 +669,10 @@ first request.
        first resolves late
    * - refresh end, from A until the sweep is eligible
      - 10
-     - the acceptance reaches the sequencer at A + 1, the refresh's closing
-       slot is granted at A + 2, or at A + 8 when both phases were granted at
-       A and A + 1, and the refresh ends two edges after its grant
+     - the acceptance reaches the sequencer at A + 1 (a failed last line
+       retires there instead), the refresh's closing slot is granted at
+       A + 2, or at A + 8 when both phases were granted at A and A + 1, and
+       the refresh ends two edges after its grant
    * - age
      - 43
      - one edge of age for each edge of eligibility
@@ -669,6 +693,19 @@ largest age that meets the bound. From a request they give 2 + 43 + 7 + 4 = 56
 cycles, 55 in simulation. Priority at age 63 would start the sweep at edge 72
 after it became eligible (63 + 7 + 2) and make its first request at edge 74.
 
+The edges of T that a commit or the previous sweep sets are placed so that the
+sweep is eligible within 10 cycles of them, as after a refresh end. The ring
+sees the end of a commit and clears ``STATUS.commit_pending`` at the third
+``clk_ring`` edge after ``mc_rd_ready`` rises, or at the fourth when a
+synchronizer resolves late. A request that the core holds is eligible within
+4 ``clk_core`` cycles of that edge, before the fifth ring edge. A request that
+the ring held back is passed on at the next ring edge, the fifth at the
+latest, and the core holds it at most 2 edges after the edge that T counts.
+The handshake of the previous request ends by the eighth ``clk_ring`` edge
+after its start or refusal was decided. A start is decided at least 2 cycles
+before its first request and a refusal at most 62 cycles after its own T, so a
+request that waited for the handshake is also held at most 2 edges after T.
+
 Order rule
 ~~~~~~~~~~
 
@@ -676,39 +713,54 @@ Of the refreshes that start after the core holds the request, at most one goes
 ahead of the requested sweep, whether a waiting wrap or a write of the write
 queue starts it. When a refresh that was running at the request ends, the
 writes that waited for it are tried as in revision A, so its oldest waiting
-wrap can start the refresh ahead, and so can a write of the queue decided
-before the sweep takes priority.
+wrap can start the refresh ahead. So can any write granted at or before the
+edge at which the sweep's age reaches 43. Such a write is decided two edges
+after its grant, so the refresh ahead can make its first request up to 4
+cycles after that edge.
 
 From the end of the refresh ahead until the sweep's start is decided, no write
 is decided. The start is decided in its modify stage, where it starts the sweep
 or refuses it at the last epoch (fault of kind 4, see Refresh). The sweep takes
 priority at once when the refresh ahead ends, so its start is decided within 8
 cycles of that end and its first request comes within 10 cycles of it, 20
-cycles after edge A. A write whose slot was granted before that end and whose
-modify stage comes after it is turned back into the wait buffer and tried again
-later. Every write is therefore decided before that end or after the sweep has
-started, as a write during that sweep (a wrap waits for the sweep to end), or
-after its refusal. Once the start is decided, the waiting writes are tried as
-at the end of a refresh. Every write that waited for the refresh ahead is
-tried, oldest first, before the next write of the write queue is decided.
+cycles after edge A. The refresh's closing slot holds its MAC phase for 8
+cycles like any other slot, so only a write granted at the edge before the end
+can reach its modify stage after it. That write is turned back into the wait
+buffer, and from then on it counts as a write that waited for the refresh
+ahead (see Demand writes). Every write is therefore decided before that end or
+after the sweep has started, as a write during that sweep (a wrap waits for
+the sweep to end), or after its refusal. Once the start is decided, the
+waiting writes are tried as at the end of a refresh. Every write that waited
+for the refresh ahead, the turned-back one included, is tried in ``ee_wr``
+order before the next write of the write queue is decided. The turned-back
+write is the youngest of them, and its ``ee_wr_done`` pulse may come after
+those of later writes of other lines. If an earlier write of its line still
+waits, it waits behind that write instead (see Demand writes).
+
+Each requested sweep that starts while a write that does not wait is held on
+``ee_wr`` lengthens that hold by one refresh, its own, and by the slots of its
+start (Design plan, section Waiting writes).
 
 Where the order rule stands aside
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The order rule stands aside while a commit holds sweeps back or a clear runs,
-and once the request is withdrawn by a ring or core reset. Writes are then
-decided, and the waiting writes tried, as in revision A. A pending commit waits
-until no write is inside the engine, in the write queue as well as in the wait
-buffer, so a write held for a sweep that the commit holds back would wait for
-ever. Refreshes that start while the rule stands aside for a commit are not
-counted. The record of a refresh ahead is kept through the commit, so once the
-commit is done the sweep takes priority at once. A ring reset withdraws the
-request when it reaches the core, within 3 ``clk_core`` cycles after the ring
-reset takes effect. A start already granted by then still runs. The requested
-sweep's own start never counts as a refresh ahead of it, so a sweep that ends
-holds no write back. The protocol models show a deadlock for each of these
-places when the rule does not stand aside there (Protocol models, section
-Revision B).
+and once a ring reset withdraws the request. Writes are then decided, and the
+waiting writes tried, as in revision A. A pending commit waits until no write
+is inside the engine, in the write queue as well as in the wait buffer, so a
+write held for a sweep that the commit holds back would wait for ever. A
+refresh that a wrap starts while a commit holds sweeps back is recorded as a
+refresh ahead, as any refresh is that starts while the core holds the request,
+but neither it nor the refreshes after it are limited until the commit is
+done. The record is kept through the commit, so once the commit is done a
+sweep with a refresh ahead on record takes priority at once. A ring reset
+withdraws the request when it reaches the core, within 3 ``clk_core`` cycles
+after the ring reset takes effect. A start already granted by then still runs.
+A core reset clears the age and the record and drops every write inside the
+core, so it leaves no write held. The requested sweep's own start never counts
+as a refresh ahead of it, so a sweep that ends holds no write back. The
+protocol models show a deadlock for each of these places when the rule does
+not stand aside there (Protocol models, section Revision B).
 
 Figures
 ~~~~~~~
@@ -750,9 +802,9 @@ Requests that meet
      - outcome
    * - a requested sweep and a wrapping write of another region, both asking
        for a slot
-     - the write goes first until the sweep has priority, the sweep after
-       that. A wrap decided first starts the refresh ahead, and a later one
-       waits for the sweep's end.
+     - a write granted at or before the edge at which the sweep's age reaches
+       43 goes first, the sweep after that. A wrap decided first starts the
+       refresh ahead, and a later one waits for the sweep's end.
    * - a requested sweep and a wrapping write of the swept region
      - as for another region. A refresh started by the wrap counts as the
        refresh ahead, and the requested sweep still runs after it and moves
@@ -771,21 +823,31 @@ Requests that meet
        end, and the other waiting writes are tried as at a refresh end.
    * - a second ``CMD.sweep`` while a request is pending
      - ignored, as in revision A
-   * - a sweep request right after the previous requested sweep started
-     - passed to the core once the previous handshake has ended, as stated in
-       Eligible sweep
+   * - a sweep request right after the previous requested sweep started or
+       was refused
+     - passed to the core once the previous handshake has ended, and counted
+       from its end as stated in Slot rule
    * - a sweep request and a pending commit
-     - the commit first. A request held in the ring is counted from the edge
-       at which ``STATUS.commit_pending`` clears.
+     - the commit first. The request is counted from the end of the commit,
+       whether the ring or the core holds it meanwhile.
+   * - a wrap starts a refresh while a commit holds sweeps back
+     - the refresh is recorded as a refresh ahead, so once the commit is done
+       the sweep takes priority at once
    * - the refresh ahead ends while a commit holds sweeps back
      - the writes are tried as in revision A and may start further
-       refreshes, and the sweep starts once the commit is done
+       refreshes, and the sweep takes priority at once when the commit is
+       done
    * - a ring reset while a sweep request is pending
      - the request is withdrawn and the held writes are tried as at a
        refresh end, unless the start was already granted
+   * - a core reset while a sweep request is pending
+     - the ring keeps the request and ``STATUS.sweep_pending`` stays set. The
+       core takes the request again when the reset ends, and the sweep runs
+       after the next commit, counted from its end.
    * - the requested sweep is refused at the last epoch
-     - fault of kind 4 with the region's first line, ``STATUS.sweep_pending``
-       clears, and the waiting writes are tried as at a refresh end
+     - fault of kind 4 with the region's first line, decided at most 62
+       cycles after T, ``STATUS.sweep_pending`` clears, and the waiting
+       writes are tried as at a refresh end
 
 Resets
 ------
@@ -805,7 +867,8 @@ running.
      - every core register, ``CTRL``, the key-valid bit, the core's key and
        base copies, the refresh state, the fault log, every transfer inside
        the core
-     - SRAM contents, the ring's registers
+     - SRAM contents, the ring's registers (a pending sweep request among
+       them)
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - every ring register (key words, ``BASE``, ``SWEEP``, pending commit
@@ -826,8 +889,12 @@ A ring reset takes effect at the third ``clk_ring`` edge after ``rst_ring_n``
 falls and ends at the third edge after it rises. ``ring_out_frame`` is low in
 between, and frames whose header reaches the node earlier are dropped. The core
 keeps its key and base, so traffic continues. In revision B a ring reset
-withdraws a pending sweep request, and a core reset clears the request's age
-and the record of a refresh ahead of it (see Sweep start in revision B). A
+withdraws a pending sweep request. A core reset clears the request's age and
+the record of a refresh ahead of it, and the ring keeps the request, so the
+core takes it again when the reset ends and the sweep runs after the next
+commit (see Sweep start in revision B). A start decided less than 2
+``clk_ring`` cycles before a core reset takes effect may not reach the ring,
+and that sweep then runs again after the commit. A
 reset of either side in any cycle of a commit leaves the core with the old key
 or the new one, never a mix. A commit cut off by a ring reset before the core
 loaded the key leaves the old one, and the ring then has no key words.

@@ -316,19 +316,35 @@ entry leaves. An entry that waits for its line leaves at the latest when the
 refresh ends, and when it ends the oldest waiting wrap starts the next refresh
 and leaves too. A write that does not wait is therefore held for at most the
 rest of the running refresh, plus one whole refresh for each waiting wrap
-beyond four ahead of it. A refresh takes up to 16,383 x 9 = 147,447 cycles
-with no demand and 524,256 cycles at one slot in four. With four or fewer
-writes waiting, ``ee_wr`` keeps the rate of the writes that do not wait.
+beyond four ahead of it. With four or fewer writes waiting, ``ee_wr`` keeps
+the rate of the writes that do not wait.
 
 Revision B lets a requested sweep start ahead of waiting wraps, once for each
 request (Interface specification, section Sweep start in revision B). Each
-requested sweep that starts while a write is held therefore adds one refresh
-of 16,384 lines to the hold, 16,384 x 9 = 147,456 cycles with no demand and
-524,288 cycles (617 us) at one slot in four, and at most 9 cycles more. The 9
-cycles bound both ways in which the start delays a decision. Demand is granted
-no slot for at most 7 cycles while the start has priority, and after the
-refresh ahead ends a write turned back by the hold on decisions is decided
-again at most 9 cycles after its first decision.
+requested sweep that starts while a write is held therefore adds one refresh,
+of 16,384 lines, to the hold, and a few slots. Demand is granted no slot for at
+most 7 cycles while the start has priority, and the start then takes one slot.
+After a refresh ahead, a write turned back by the hold on decisions is tried
+again with the writes that waited for that refresh, as the youngest of them
+and ahead of the write queue. These writes are tried in the order of revision
+A, behind the start's slot, which holds its MAC phase for 8 cycles. The
+turned-back write needs a second slot, which revision A also spends on such a
+write when writes wait at the refresh end. Under demand the cycles that these
+slots cost depend on the slot pattern, so the added hold is stated in
+refreshes and slots.
+
+The length of a refresh in cycles depends on the controller. A refresh of
+16,384 lines takes 16,384 x 9 = 147,456 cycles with no demand and 524,288
+cycles (617 us) at one slot in four, and one of 16,383 lines 147,447 and
+524,256 cycles, as long as the window of 64 lines never holds the sweep back.
+That needs each line's write-back to be accepted within 64 x 9 = 576 cycles of
+its refresh request with no demand, and within 64 x 32 = 2,048 cycles at one
+slot in four. The cycle figures therefore hold when every refresh read is
+returned and taken on ``mc_rd`` within 448 cycles of its request and
+``mc_wr_ready`` is never held low, which leaves 128 cycles for the line's
+check, re-tag and write-back. A slower controller sets the pace at 64 lines
+for each round trip, so returns 4,000 cycles after their request stretch a
+sweep to about 16,384 x 4,000 / 64 = 1.02 million cycles.
 
 A hot page whose 64 lines reach counter 255 together and are written in
 address order shows the pace of a full buffer. The first write wraps, the next
@@ -396,11 +412,25 @@ registers follow it.
      - 36
 
 The age compare needs only bits 5, 3, 1 and 0, since the counter stops at the
-first value that sets them all. New grants need no hold of their own, because
-``start_priority`` already stops demand grants while the hold lasts. Only a
-write granted one edge before the refresh ahead ends reaches its modify stage
+first value that sets them all. The set term of the flag has no ``sweep_hold``
+input, so a wrap that starts a refresh while a commit holds sweeps back sets
+the flag as well. The Interface specification records such a refresh as a
+refresh ahead, and the sweep takes priority at once after the commit. Gating
+the set term would cost a gate and change only the start's timing after a
+commit, when the engine is still disabled and empty.
+
+New grants need no hold of their own, because ``start_priority`` already stops
+demand grants while the hold lasts. The refresh's closing slot enters
+``grant_history`` in ``mie_slot`` like any other grant and keeps its phase
+busy for 8 cycles, so nothing is granted at the edge at which the refresh
+ends. Only a write granted one edge before that end reaches its modify stage
 inside the hold, and ``write_hold`` turns it back. It finds a free wait entry,
-since a write from the queue is granted only with one free. The places where
+since a write from the queue is granted only with one free, and a write from
+the wait buffer returns to its own. Because ``write_hold`` joins
+``order_hold``, the write waits for the order reason (``WAIT_ORDER``) and may
+be tried again as soon as the hold ends. The oldest waiting write is tried
+first, so it follows the writes that waited for the refresh ahead, and the
+write queue is not served while it can go. The places where
 the order rule stands aside come from ``start_request`` itself, which is low
 while a commit holds sweeps (``sweep_hold``), while the clear runs, while the
 key is invalid and once ``sweep_request`` falls. The two new signals between

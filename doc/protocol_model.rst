@@ -366,9 +366,10 @@ where the rule stands aside, since every pending request, commit and held
 write must complete in a drain. The coverage list gains the sweep's start
 while a write waits, ahead of a waiting wrap, while writes are held for it and
 refused while they are held, a refresh ahead of a request, a write and a
-waiting wrap held behind a request, a sweep held by a pending commit, a commit
-pending at the end of the refresh ahead with a write waiting, and a held write
-where a ring reset can come.
+waiting wrap held behind a request, a sweep held by a pending commit, a refresh
+ahead recorded while a commit holds the sweep back, a commit pending at the
+end of the refresh ahead with a write waiting, and a held write where a ring
+reset can come.
 
 The pipeline model gets a sweep start with priority from ``PRIORITY_STARTS``.
 It may arrive for any entry in any cycle. While it waits, the arbiter grants no
@@ -419,11 +420,12 @@ the table's own update timing (``EARLY_UPDATE``).
 
 Neither model holds the 64-cycle bound or the age of 43. The message model has
 no clock, and the pipeline model checks only the wait from priority to the
-grant. The crossing, the end of a refresh and the steps from the grant to the
-first request are counted from the RTL in the Interface specification, section
-Sweep start in revision B. ``messages_b`` has no commits or ring resets,
-because with them two lines of writes take 42,649,148 states and about 220 s
-of the 300 s limit, so the commit and ring reset runs use line 0 alone. The
+grant. The crossing, the end of a refresh, the end of a commit, the ring's
+handshake and the steps from the grant to the first request are counted from
+the RTL in the Interface specification, section Sweep start in revision B.
+``messages_b`` has no commits or ring resets, because with them two lines of
+writes take 42,649,148 states and about 220 s of the 300 s limit, so the
+commit and ring reset runs use line 0 alone. The
 core reset, the clear as a phase of its own, the key-valid bit and the ring's
 handshake are absent. A commit is made only with the engine disabled, so a
 commit that waits for software to clear ``CTRL.enable``, while the sweep may
@@ -436,7 +438,10 @@ Results
 The figures below come from one run of ``make model`` on the project machine
 while other jobs ran, at a load of about 13. The whole target took 17 minutes
 53 seconds, compilation and the reference model's self-test (79 s) included.
-The revision A runs reach the same states as before revision B was added.
+The revision A runs reach the same states as before revision B was added. The
+cover of a refresh ahead recorded while a commit holds the sweep back was
+added later, and a second run of the whole target with it gave the same states
+and verdicts in every run, in 16 minutes 21 seconds at a load of about 14.
 
 .. list-table::
    :header-rows: 1
@@ -777,14 +782,19 @@ specification.
 10. The hold of revision B stops both the input register and the wait
     buffer's retries, and a write in the input register that must wait is not
     moved to the wait buffer while it lasts. The RTL turns such a write back
-    in its modify stage, which has the same outcome.
+    in its modify stage into the wait buffer, where it is tried after the
+    writes that waited for the refresh ahead, as the model's input register
+    is. It then counts as a write that waited, so its done pulse may follow
+    those of later writes of other lines. The model keeps it in the input
+    register and checks it against the stricter order of a write that did
+    not wait.
 11. When the sweep starts, the retries left from the last refresh end are
     those waiting writes that can still go, since the RTL tries each released
     write once and a wrap then waits for the sweep's end.
 12. The flag of the refresh ahead is kept through a commit, so after the
-    commit the sweep starts before any write is decided. Refreshes started
-    while the rule stands aside for a commit are not counted by the order
-    check.
+    commit the sweep starts before any write is decided. A wrap that starts
+    a refresh while a commit holds the sweep back sets the flag, as the
+    RTL's flag does, and the order check does not count such refreshes.
 13. Software commits only while no write is on ``ee_wr``, because a disabled
     engine never takes it.
 14. A refused sweep drops the request and the model goes on, because the
@@ -801,7 +811,10 @@ and 23 follow counterexamples. Case 1 is the earlier form of the deadlock,
 whose write on ``ee_wr`` the wait buffer now takes. Cases 24 to 30 hold for
 revision B alone. They come from the revision B runs, 29 from ``pipeline_b``
 and the others from the message model, and all but 29 follow
-counterexamples. Region C has lines C0 and C1. In revision B case 19 ends in
+counterexamples. Cases 31 to 35 hold for revision B too and check the timing
+rules of the Interface specification, section Sweep start in revision B, which
+no model covers. T is the edge that its Slot rule defines. Region C has lines
+C0 and C1, and region D is one more region. In revision B case 19 ends in
 another order: B0's wrap starts the refresh of B ahead of the requested sweep,
 the sweep starts when that refresh ends, and A0's wrap starts last.
 
@@ -937,7 +950,11 @@ the sweep starts when that refresh ends, and A0's wrap starts last.
     starts on the cleared table. Repeat with the commit made while the engine
     is still enabled. Expected: the sweep of A makes its first request within
     20 cycles of edge A of the refresh of B, before C0's wrap and C1 are
-    decided, and the commit waits until ``CTRL.enable`` is cleared.
+    decided, and the commit waits until ``CTRL.enable`` is cleared. Repeat
+    with the commit made before the wrap of B0 is decided, and with demand
+    reads returned after the commit. Expected: the refresh of B runs while
+    the commit waits, and once the commit is done the sweep of A makes its
+    first request within 64 cycles of T.
 25. **Ring reset behind the refresh ahead.** As case 24 without the commit,
     with a ring reset that takes effect before edge A of the refresh of B.
     Expected: no sweep of A starts, ``STATUS.sweep_pending`` reads
@@ -973,7 +990,56 @@ the sweep starts when that refresh ends, and A0's wrap starts last.
     Expected: C1 is decided before the refresh ahead ends or after the sweep
     of A has started, never in between, so a wrap of C1 waits for the
     sweep's end and never starts a refresh ahead of it, and C1's done pulse
-    keeps the order of its line.
+    keeps the order of its line. Repeat with wraps of D0, D1 and D2 waiting
+    for the refresh ahead and a write of another line behind C1 in the
+    write queue. Expected: a C1 turned back is decided after the three
+    waiting wraps have been tried again and before the write behind it,
+    whose done pulse may come first.
+31. **Commit behind a request.** With ``CTRL.enable`` clear and the key words
+    and ``BASE`` written, request a sweep of A with no refresh running and
+    write ``CMD.commit`` in the next frame. Repeat with the commit pending in
+    the ring when ``CMD.sweep`` arrives, and with the request made after a
+    core reset and before the first commit. Expected: no sweep starts before
+    the commit is done, and the sweep of A makes its first request within 64
+    cycles of T, here the first ``clk_core`` edge after the fifth
+    ``clk_ring`` edge that follows the rise of ``mc_rd_ready`` at the end of
+    the commit.
+32. **Core reset with a request held.** Request a sweep of A while a refresh
+    of B runs, hold ``rst_core_n`` low for 8 cycles from 100 cycles after C,
+    then commit. Expected: ``STATUS.sweep_pending`` reads 1 after the reset,
+    no sweep starts before the commit, and the sweep of A makes its first
+    request within 64 cycles of T. Repeat with the core reset during the
+    sweep of A, more than 2 ``clk_ring`` cycles after its first request.
+    Expected: ``STATUS.sweep_pending`` reads 0 and no sweep of A runs after
+    the commit.
+33. **Last swept line fails.** With ``CTRL.interrupt_enable`` set and
+    ``FAULT_COUNT`` zero, forge the last line of a refresh of B (line w − 1
+    of its wrap of line w) and request a sweep of A while that refresh runs.
+    Return that line's refresh read last, and in a second run before the
+    last write-back is accepted. Expected: a fault of kind 2 and the sweep of
+    A's first request within 64 cycles of T, where edge A of the refresh of B
+    is the later of the edge after the last acceptance on ``mc_wr`` and the
+    rise of ``irq_fault``. Repeat with the refresh of B as the refresh ahead.
+    Expected: the first request within 20 cycles of that edge.
+34. **Request right after a refused or started sweep.** Set region A's entry
+    to epoch 2^24 − 1 in the table SRAM, set ``CTRL.interrupt_enable`` with
+    ``FAULT_COUNT`` zero, and request a sweep of A. Then request a sweep of D
+    in frames that reach the engine at each ``clk_ring`` cycle from the rise
+    of ``irq_fault`` to 12 cycles after it. Repeat with a sweep of A that
+    starts, and requests of D from its first ``mc_rf`` request on. Expected:
+    the refusal is decided within 62 cycles of T of the request of A
+    (``irq_fault`` within 63), a ``CMD.sweep`` taken while
+    ``STATUS.sweep_pending`` is still set is ignored, and every request of D
+    that is taken makes its first request within 64 cycles of its own T.
+35. **Wrap granted as the sweep takes priority.** With no refresh running
+    and demand reads and writes asking for slots, request a sweep of A and
+    present a wrap of C0 on ``ee_wr`` at each offset from 8 cycles before to
+    4 cycles after the edge at which the sweep's age reaches 43 (C + 44 in
+    simulation). Expected: either the wrap starts the refresh of C with its
+    first request at most 4 cycles after that edge and the sweep of A makes
+    its first request within 64 cycles of T, or the wrap waits for the end
+    of the sweep of A. No refresh of C makes its first request later than 4
+    cycles after that edge and before the sweep's.
 
 Running the models
 ------------------

@@ -786,6 +786,8 @@ begin
     endif;
     add_digest(l);
   case action_wrap:
+    cover !(REVISION_B & COMMITS) | sweep_request & commit_pending
+      "refresh ahead recorded while a commit holds the sweep back";
     if REVISION_B & sweep_request then
       assert !seen_ahead | commit_pending "second refresh ahead of a requested sweep";
       seen_ahead := true;
