@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the [power] sources of signoff/mie.toml for the bump lattice."""
+"""Write the [power] sources of signoff/mie_common.toml for the bump lattice."""
 import argparse
 
 parser = argparse.ArgumentParser()

@@ -5,3 +5,30 @@ patience = 3
 [vars]
 syn = "build/eco/syn"
 layout = "build/flow/results/asap7/mie/sweep"
+base = "build/flow/results/asap7/mie/eco"
+
+[files]
+synth = "$syn/mie.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# The ECO starts from the final layout of the base and may change wires,
+# vias and the connections of spare cells alone.
+[frozen]
+start = "$base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+[power]
+# the refresh run's closing window of saturated demand beside a sweep, as in
+# the base configuration
+workload = "test=refresh"
+from_ns = 367000
+to_ns = 390000
+
+[[goal]]
+figure = "bench_sweep_start_cycles"
+max = 64
+
+[[goal]]
+figure = "bench_sweep_refreshes_ahead"
+max = 1
