@@ -356,12 +356,13 @@ B those from B1 on. The covering tests are named by their bench run
        Its rank against the waiting writes and the queue, and the order of its
        done pulse, were not stated.
      - low
-     - The turned-back write counts as a write that waited for the refresh
-       ahead. It is tried after those writes in ``ee_wr`` order and before
-       the queue, and its done pulse may follow later writes of other lines.
-       The Design plan gives the added hold in refreshes and slots.
-       ``grant_history`` in ``mie_slot`` holds the closing slot's phase for
-       8 cycles, so at most one write is turned back.
+     - Nothing is turned back. The arbiter grants no write at the edge after
+       the closing slot of the refresh ahead is granted (``ahead_closing`` in
+       ``mie_slot``), the only edge from which a write could be decided
+       inside the hold. A write of the queue is then decided after the writes
+       that waited for the refresh ahead, and its done pulse keeps the order
+       of ``ee_wr``. The Design plan gives the added hold in refreshes and
+       slots.
      - case 30
    * - B13
      - The plan's flag is set by a wrap while a commit holds sweeps back, but
@@ -369,10 +370,11 @@ B those from B1 on. The covering tests are named by their bench run
        hardware takes priority at once where the specification expected the
        age of 43.
      - low
-     - The specification follows the smaller hardware. Such a refresh is
-       recorded as a refresh ahead, and the flag has no ``sweep_hold`` term.
-     - case 24, and ``messages_b_commit``, whose flag is set the same way
-       and which covers a refresh ahead recorded under a pending commit
+     - The flag's set term follows ``start_request``, so it matches the
+       specification.
+     - case 24, and ``messages_b_commit``, whose flag is set only while no
+       commit is pending and which covers a refresh started under a pending
+       commit
    * - B14
      - No neighbour rule bounds refresh-return latency. With returns 4,000
        cycles after their request the sweep runs at about 62.5 cycles a line,

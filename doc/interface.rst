@@ -711,31 +711,35 @@ Order rule
 
 Of the refreshes that start after the core holds the request, at most one goes
 ahead of the requested sweep, whether a waiting wrap or a write of the write
-queue starts it. When a refresh that was running at the request ends, the
-writes that waited for it are tried as in revision A, so its oldest waiting
-wrap can start the refresh ahead. So can any write granted at or before the
-edge at which the sweep's age reaches 43. Such a write is decided two edges
-after its grant, so the refresh ahead can make its first request up to 4
-cycles after that edge.
+queue starts it. Refreshes that start while a commit holds sweeps back or a
+clear runs are not counted (see Where the order rule stands aside). When a
+refresh that was running at the request ends, the writes that waited for it
+are tried as in revision A, so its oldest waiting wrap can start the refresh
+ahead. So can any write granted at or before the edge at which the sweep's age
+reaches 43. Such a write is decided two edges after its grant, so the refresh
+ahead can make its first request up to 4 cycles after that edge.
 
 From the end of the refresh ahead until the sweep's start is decided, no write
 is decided. The start is decided in its modify stage, where it starts the sweep
 or refuses it at the last epoch (fault of kind 4, see Refresh). The sweep takes
 priority at once when the refresh ahead ends, so its start is decided within 8
 cycles of that end and its first request comes within 10 cycles of it, 20
-cycles after edge A. The refresh's closing slot holds its MAC phase for 8
-cycles like any other slot, so only a write granted at the edge before the end
-can reach its modify stage after it. That write is turned back into the wait
-buffer, and from then on it counts as a write that waited for the refresh
-ahead (see Demand writes). Every write is therefore decided before that end or
-after the sweep has started, as a write during that sweep (a wrap waits for
-the sweep to end), or after its refusal. Once the start is decided, the
-waiting writes are tried as at the end of a refresh. Every write that waited
-for the refresh ahead, the turned-back one included, is tried in ``ee_wr``
-order before the next write of the write queue is decided. The turned-back
-write is the youngest of them, and its ``ee_wr_done`` pulse may come after
-those of later writes of other lines. If an earlier write of its line still
-waits, it waits behind that write instead (see Demand writes).
+cycles after edge A. A write is decided two edges after its grant, and a
+refresh ends two edges after its closing slot is granted. A write granted at
+the edge after the closing slot of the refresh ahead would be decided one edge
+after that end, so no write is granted at that edge, although a read may be.
+The closing slot holds its MAC phase for 8 cycles like any other slot, so
+nothing is granted at the next edge, and from the edge after the end the
+start's priority holds back every demand grant until the start is granted. A
+write granted between the start's grant and its decision is decided after it.
+Every write is therefore decided before the end of the refresh ahead or after
+the sweep's start is decided, either as a write during that sweep (a wrap
+waits for the sweep to end) or after its refusal. Once the start is decided,
+the waiting writes are tried as at the end of a refresh. Every write that
+waited for the refresh ahead is tried, oldest first, before the next write of
+the write queue is decided. The order rule moves no write into the wait
+buffer, so the writes that do not wait keep the order of ``ee_wr`` on
+``ee_wr_done`` (see Demand writes).
 
 Each requested sweep that starts while a write that does not wait is held on
 ``ee_wr`` lengthens that hold by one refresh, its own, and by the slots of its
@@ -748,19 +752,19 @@ The order rule stands aside while a commit holds sweeps back or a clear runs,
 and once a ring reset withdraws the request. Writes are then decided, and the
 waiting writes tried, as in revision A. A pending commit waits until no write
 is inside the engine, in the write queue as well as in the wait buffer, so a
-write held for a sweep that the commit holds back would wait for ever. A
-refresh that a wrap starts while a commit holds sweeps back is recorded as a
-refresh ahead, as any refresh is that starts while the core holds the request,
-but neither it nor the refreshes after it are limited until the commit is
-done. The record is kept through the commit, so once the commit is done a
-sweep with a refresh ahead on record takes priority at once. A ring reset
-withdraws the request when it reaches the core, within 3 ``clk_core`` cycles
-after the ring reset takes effect. A start already granted by then still runs.
-A core reset clears the age and the record and drops every write inside the
-core, so it leaves no write held. The requested sweep's own start never counts
-as a refresh ahead of it, so a sweep that ends holds no write back. The
-protocol models show a deadlock for each of these places when the rule does
-not stand aside there (Protocol models, section Revision B).
+write held for a sweep that the commit holds back would wait for ever.
+Refreshes that start while the rule stands aside for a commit or a clear are
+not counted as refreshes ahead. A refresh ahead that started before the commit
+held sweeps back stays on record through the commit, so once the commit is done
+the sweep takes priority at once. Without one, the sweep's age counts from zero
+once the commit is done. A ring reset withdraws the request when it reaches the
+core, within 3 ``clk_core`` cycles after the ring reset takes effect. A start
+already granted by then still runs. A core reset clears the age and the record
+and drops every write inside the core, so it leaves no write held. The
+requested sweep's own start never counts as a refresh ahead of it, so a sweep
+that ends holds no write back. The protocol models show a deadlock for each of
+these places when the rule does not stand aside there (Protocol models, section
+Revision B).
 
 Figures
 ~~~~~~~
@@ -831,12 +835,13 @@ Requests that meet
      - the commit first. The request is counted from the end of the commit,
        whether the ring or the core holds it meanwhile.
    * - a wrap starts a refresh while a commit holds sweeps back
-     - the refresh is recorded as a refresh ahead, so once the commit is done
-       the sweep takes priority at once
+     - the refresh is not a refresh ahead. Once the commit is done, the sweep
+       is counted from its end and takes priority at age 43, or at once if a
+       refresh ahead had started before the commit held sweeps back.
    * - the refresh ahead ends while a commit holds sweeps back
      - the writes are tried as in revision A and may start further
-       refreshes, and the sweep takes priority at once when the commit is
-       done
+       refreshes, which are not counted, and the sweep takes priority at once
+       when the commit is done
    * - a ring reset while a sweep request is pending
      - the request is withdrawn and the held writes are tried as at a
        refresh end, unless the start was already granted

@@ -324,14 +324,12 @@ request (Interface specification, section Sweep start in revision B). Each
 requested sweep that starts while a write is held therefore adds one refresh,
 of 16,384 lines, to the hold, and a few slots. Demand is granted no slot for at
 most 7 cycles while the start has priority, and the start then takes one slot.
-After a refresh ahead, a write turned back by the hold on decisions is tried
-again with the writes that waited for that refresh, as the youngest of them
-and ahead of the write queue. These writes are tried in the order of revision
-A, behind the start's slot, which holds its MAC phase for 8 cycles. The
-turned-back write needs a second slot, which revision A also spends on such a
-write when writes wait at the refresh end. Under demand the cycles that these
-slots cost depend on the slot pattern, so the added hold is stated in
-refreshes and slots.
+At the end of a refresh ahead no write is granted at the edge after the
+closing slot's grant, and a read may take that slot instead. The writes that
+waited for the refresh ahead are then tried in the order of revision A, behind
+the start's slot, which holds its MAC phase for 8 cycles, and the write queue
+follows them. Under demand the cycles that these slots cost depend on the slot
+pattern, so the added hold is stated in refreshes and slots.
 
 The length of a refresh in cycles depends on the controller. A refresh of
 16,384 lines takes 16,384 x 9 = 147,456 cycles with no demand and 524,288
@@ -366,78 +364,115 @@ Revision B hardware
 Revision B is made on the spare cells of release 1.2, so it adds only the
 terms that its rules need (Interface specification, section Sweep start in
 revision B). The start request of ``mie_refresh`` (``start_request``) already
-means that the sweep is eligible and its start not yet granted, so both new
-registers follow it.
+means that the sweep is eligible and its start not yet granted. Every new
+register and term sits in ``mie_slot``, which already receives
+``start_request``, and the one new signal between units is ``sweep_request``,
+which ``mie`` now also connects to ``mie_slot``. The write path, which holds
+the design's critical path, is not changed.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - unit
+     - name in ``mie_slot``
      - logic
      - flops
-     - gates
    * - age counter
-     - ``mie_refresh``
-     - counts the edges with ``start_request`` high, stops at 43, and is
-       cleared in any cycle in which ``start_request`` is low
+     - ``sweep_age[5:0]``, ``sweep_aged``
+     - counts the edges with ``start_request`` high and stops at 43. It is
+       cleared in any cycle in which ``start_request`` is low and by a core
+       reset.
      - 6
-     - 23
    * - flag of the refresh ahead
-     - ``mie_refresh``
-     - set when a wrapping write starts a refresh while ``sweep_request`` is
-       high and ``sweep_taken`` low, cleared by the sweep's modify stage
-       (``sweep_finished``) or a low ``sweep_request``
+     - ``refresh_ahead``
+     - set when a wrapping write starts a refresh (``s2_write`` with
+       ``write_wrap``) while ``start_request`` is high. Cleared when the start
+       is decided (``s2_start`` with no refresh running, so started or
+       refused), when ``sweep_request`` is low and by a core reset.
      - 1
-     - 5
    * - priority term
-     - ``mie_slot``
-     - ``start_priority``, formed in ``mie_refresh``, is ``start_request``
-       with the age at 43 or the flag set. It lets ``start_ok`` ignore
-       ``write_request`` and ``write_waiting``, wins ``refresh_turn`` over the
-       share count and holds ``grant_demand`` low.
+     - ``start_priority``
+     - ``start_request`` with the age at 43 or the flag set. It lets
+       ``start_ok`` ignore ``write_request`` and ``write_waiting``, wins
+       ``refresh_turn`` over the share count and holds ``grant_demand`` low.
      - 0
-     - 6
-   * - hold on write decisions
-     - ``mie_write_path``
-     - ``write_hold`` is the flag with ``start_request`` high. It joins
-       ``order_hold`` for writes from the queue and the wait buffer alike, so
-       that a write in its modify stage is turned back to the wait buffer.
+   * - closing slot of the refresh ahead
+     - ``ahead_closing``
+     - the flag with the refresh's closing slot (``OP_END``) in the lookup
+       stage. It holds ``write_ok`` low, so no write is granted at the edge
+       after the closing slot's grant.
      - 0
-     - 2
-   * - total
-     -
-     -
-     - 7
-     - 36
 
 The age compare needs only bits 5, 3, 1 and 0, since the counter stops at the
-first value that sets them all. The set term of the flag has no ``sweep_hold``
-input, so a wrap that starts a refresh while a commit holds sweeps back sets
-the flag as well. The Interface specification records such a refresh as a
-refresh ahead, and the sweep takes priority at once after the commit. Gating
-the set term would cost a gate and change only the start's timing after a
-commit, when the engine is still disabled and empty.
+first value that sets them all. The flag is set only while ``start_request``
+is high, so a refresh that starts while a commit holds sweeps back
+(``sweep_hold``), while the clear runs or while the key is invalid is not
+recorded, as the Interface specification requires. The flag is cleared when
+``sweep_request`` falls and not when ``start_request`` does, so that it is kept
+through a commit. A start that finds a refresh running in its modify stage
+neither starts nor refuses the sweep and leaves the request pending, so the
+flag stays set.
 
-New grants need no hold of their own, because ``start_priority`` already stops
-demand grants while the hold lasts. The refresh's closing slot enters
-``grant_history`` in ``mie_slot`` like any other grant and keeps its phase
-busy for 8 cycles, so nothing is granted at the edge at which the refresh
-ends. Only a write granted one edge before that end reaches its modify stage
-inside the hold, and ``write_hold`` turns it back. It finds a free wait entry,
-since a write from the queue is granted only with one free, and a write from
-the wait buffer returns to its own. Because ``write_hold`` joins
-``order_hold``, the write waits for the order reason (``WAIT_ORDER``) and may
-be tried again as soon as the hold ends. The oldest waiting write is tried
-first, so it follows the writes that waited for the refresh ahead, and the
-write queue is not served while it can go. The places where
-the order rule stands aside come from ``start_request`` itself, which is low
-while a commit holds sweeps (``sweep_hold``), while the clear runs, while the
-key is invalid and once ``sweep_request`` falls. The two new signals between
-units are ``start_priority`` (``mie_refresh`` to ``mie_slot``) and
-``write_hold`` (``mie_refresh`` to ``mie_write_path``).
+The hold on write decisions adds nothing to ``mie_write_path``. From the edge
+after the refresh ahead ends, ``start_priority`` holds every demand grant back
+until the start is granted, and the refresh's closing slot keeps its phase busy
+in ``grant_history`` for 8 cycles. The only write that could still be decided
+inside the hold is one granted at the edge after the closing slot's grant,
+which would be decided one edge after the refresh ends, and ``ahead_closing``
+refuses that grant. No write is turned back into the wait buffer, so the
+waiting writes are tried as at any refresh end once the start is decided, and
+the write queue keeps its order. ``start_request`` is low from the start's
+grant to its decision, and a write granted then is decided after the start. The
+places where the order rule stands aside come from ``start_request`` itself,
+which is low while a commit holds sweeps, while the clear runs, while the key
+is invalid and once ``sweep_request`` falls. While the flag is set,
+``ahead_closing`` also refuses one write grant at the end of a refresh that
+ends while the rule stands aside, which costs that write a slot.
 
-The gate counts are two-input equivalents before the change is mapped to the
-spare mix. The seven flops are spare scan flops and join the chains of their
-clock group. Seven flops and about 40 gates are a small part of the spare
-cells, which hold about 1% of the 69,361 cells of the netlist.
+Synthesis of the added logic alone, mapped to the spare kinds, gives 7 flops
+and 36 gates. The spare column counts the 34 clusters of the placed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - used
+     - in the spares
+   * - scan flop
+     - 7
+     - 102
+   * - AND2
+     - 6
+     - 68
+   * - AND4
+     - 4
+     - 34
+   * - OR2
+     - 8
+     - 34
+   * - AO22
+     - 1
+     - 34
+   * - AOI21
+     - 1
+     - 34
+   * - AOI22
+     - 1
+     - 34
+   * - OAI21
+     - 4
+     - 34
+   * - NAND2
+     - 2
+     - 68
+   * - NOR2
+     - 2
+     - 68
+   * - XOR2
+     - 1
+     - 68
+   * - inverter
+     - 6
+     - 68
+
+The seven flops are spare scan flops and join the chains of their clock group.

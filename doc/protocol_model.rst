@@ -317,9 +317,10 @@ reset from ``WITHDRAWALS``.
 
 With ``REVISION_B`` the requested sweep may start in any step in which it is
 eligible, whatever writes wait or sit in the input register. The model has no
-clock, so this covers every order that the slot rule allows, and the revision
-A order among them. A wrap that starts a refresh while the request is pending
-sets the flag of the refresh ahead. While the flag is set and no refresh runs,
+clock, so this covers every order that the slot rule allows, and the revision A
+order among them. A wrap that starts a refresh while the request is pending and
+no commit is pending sets the flag of the refresh ahead, as in the RTL, whose
+flag follows ``start_request``. While the flag is set and no refresh runs,
 neither the input register nor the wait buffer decides a write. The flag is
 cleared when the sweep starts, when it is refused at the last epoch and when a
 ring reset withdraws the request. The refusal drops the request and the model
@@ -356,20 +357,20 @@ failing run sets one of them false.
      - ``messages_b_own_start_counted``
 
 Two checks watch the order rule through a flag of their own, which is set when
-a wrap starts a refresh while the request is pending and cleared at the
-sweep's start or refusal and at a withdrawal. A wrap that starts a refresh
-while it is set and no commit is pending fails "second refresh ahead of a
-requested sweep". A write decided while it is set, the request pending, no
-refresh running and no commit pending fails "write decided behind the refresh
-that went ahead of a requested sweep". The deadlock check covers the places
-where the rule stands aside, since every pending request, commit and held
-write must complete in a drain. The coverage list gains the sweep's start
+a wrap starts a refresh while the request is pending and no commit is pending,
+and cleared at the sweep's start or refusal and at a withdrawal. A wrap that
+starts a refresh while it is set and no commit is pending fails "second refresh
+ahead of a requested sweep". A write decided while it is set, the request
+pending, no refresh running and no commit pending fails "write decided behind
+the refresh that went ahead of a requested sweep". The deadlock check covers
+the places where the rule stands aside, since every pending request, commit and
+held write must complete in a drain. The coverage list gains the sweep's start
 while a write waits, ahead of a waiting wrap, while writes are held for it and
 refused while they are held, a refresh ahead of a request, a write and a
 waiting wrap held behind a request, a sweep held by a pending commit, a refresh
-ahead recorded while a commit holds the sweep back, a commit pending at the
-end of the refresh ahead with a write waiting, and a held write where a ring
-reset can come.
+started while a commit holds the sweep back, a commit pending at the end of the
+refresh ahead with a write waiting, and a held write where a ring reset can
+come.
 
 The pipeline model gets a sweep start with priority from ``PRIORITY_STARTS``.
 It may arrive for any entry in any cycle. While it waits, the arbiter grants no
@@ -439,9 +440,12 @@ The figures below come from one run of ``make model`` on the project machine
 while other jobs ran, at a load of about 13. The whole target took 17 minutes
 53 seconds, compilation and the reference model's self-test (79 s) included.
 The revision A runs reach the same states as before revision B was added. The
-cover of a refresh ahead recorded while a commit holds the sweep back was
-added later, and a second run of the whole target with it gave the same states
-and verdicts in every run, in 16 minutes 21 seconds at a load of about 14.
+flag of the refresh ahead was later changed so that a refresh started while a
+commit holds the sweep back no longer sets it, with a cover of that case (hit
+552 times in ``messages_b_commit``). A run of the whole target after the
+change gave the same states, steps and verdicts in every run, in 17 minutes 40
+seconds at a load of about 11. The two hand runs without the hold, listed
+below, were repeated on the changed model and gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -730,9 +734,10 @@ and the write is still held when the sweep ends (case 27).
 **Without the hold a stream of wraps goes ahead of the sweep.** With the hold
 on write decisions taken out, the first write decided after the refresh ahead
 ends fails the order check (10 steps). With that check off as well, line 0 is
-written up to its wrap after the refresh of line 4's region went ahead, and
-its refresh is a second one ahead (34 steps, case 28). A write whose slot was
-granted as the refresh ahead ended must be held too (case 30).
+written up to its wrap after the refresh of line 4's region went ahead, and its
+refresh is a second one ahead (34 steps, case 28). In the RTL a write granted
+at the edge after the closing slot of the refresh ahead would be decided after
+that refresh has ended, so no write is granted there (case 30).
 
 **The start waits 6 edges at most once it has priority.** ``pipeline_b``
 reaches a wait of 6 edges and no more, and with ``PRIORITY_WAIT`` at 5 it
@@ -745,7 +750,8 @@ of the Interface specification, section Sweep start in revision B (case 29).
 ``model/mie_model.py`` starts a pending sweep once no write waits, even while a
 commit is pending with the engine disabled, where the core holds it back
 (``sweep_hold``) and carries out the commit first. Its revision B switch holds
-the sweep as the core does, and revision A is left as it was.
+the sweep as the core does and records a refresh ahead only while the sweep is
+eligible, and revision A is left as it was.
 
 Decisions in the models
 -----------------------
@@ -781,20 +787,18 @@ specification.
    allows is explored.
 10. The hold of revision B stops both the input register and the wait
     buffer's retries, and a write in the input register that must wait is not
-    moved to the wait buffer while it lasts. The RTL turns such a write back
-    in its modify stage into the wait buffer, where it is tried after the
-    writes that waited for the refresh ahead, as the model's input register
-    is. It then counts as a write that waited, so its done pulse may follow
-    those of later writes of other lines. The model keeps it in the input
-    register and checks it against the stricter order of a write that did
-    not wait.
+    moved to the wait buffer while it lasts. The RTL grants no write at the
+    edge after the closing slot of the refresh ahead, so no write reaches its
+    modify stage inside the hold. A write of the queue stays there and is
+    decided after the writes that waited for the refresh ahead, as the
+    model's input register is, with the order of a write that did not wait.
 11. When the sweep starts, the retries left from the last refresh end are
     those waiting writes that can still go, since the RTL tries each released
     write once and a wrap then waits for the sweep's end.
 12. The flag of the refresh ahead is kept through a commit, so after the
-    commit the sweep starts before any write is decided. A wrap that starts
-    a refresh while a commit holds the sweep back sets the flag, as the
-    RTL's flag does, and the order check does not count such refreshes.
+    commit the sweep starts before any write is decided. Refreshes started
+    while a commit holds the sweep back set neither that flag nor the order
+    check's own, and the RTL does not count them either.
 13. Software commits only while no write is on ``ee_wr``, because a disabled
     engine never takes it.
 14. A refused sweep drops the request and the model goes on, because the
@@ -953,8 +957,8 @@ the sweep starts when that refresh ends, and A0's wrap starts last.
     decided, and the commit waits until ``CTRL.enable`` is cleared. Repeat
     with the commit made before the wrap of B0 is decided, and with demand
     reads returned after the commit. Expected: the refresh of B runs while
-    the commit waits, and once the commit is done the sweep of A makes its
-    first request within 64 cycles of T.
+    the commit waits and is not a refresh ahead, and once the commit is done
+    the sweep of A makes its first request within 64 cycles of T.
 25. **Ring reset behind the refresh ahead.** As case 24 without the commit,
     with a ring reset that takes effect before edge A of the refresh of B.
     Expected: no sweep of A starts, ``STATUS.sweep_pending`` reads
@@ -992,9 +996,10 @@ the sweep starts when that refresh ends, and A0's wrap starts last.
     sweep's end and never starts a refresh ahead of it, and C1's done pulse
     keeps the order of its line. Repeat with wraps of D0, D1 and D2 waiting
     for the refresh ahead and a write of another line behind C1 in the
-    write queue. Expected: a C1 turned back is decided after the three
-    waiting wraps have been tried again and before the write behind it,
-    whose done pulse may come first.
+    write queue. Expected: a C1 not decided before the refresh ahead ends is
+    decided after the sweep's start, once the three waiting wraps have been
+    tried again, and before the write behind it. When C1 does not wait, its
+    done pulse comes before that write's.
 31. **Commit behind a request.** With ``CTRL.enable`` clear and the key words
     and ``BASE`` written, request a sweep of A with no refresh running and
     write ``CMD.commit`` in the next frame. Repeat with the commit pending in

@@ -411,8 +411,10 @@ class Engine:
                 return self._discard(write, FAULT_EPOCH_EXHAUSTED)
             if refresh is not None:
                 return WriteOutcome(WAITS, None)
+            # only a refresh that starts while the sweep is eligible goes ahead of it
+            ahead = self.revision == "B" and self._sweep_eligible()
             self.refresh = self._new_refresh(region, offset)
-            if self.revision == "B" and self.sweep_pending:
+            if ahead:
                 self.sweep_ahead = True
             write.wrapping = True
             return self._forward(write, ecc_field(0, self._tag(write.addr, write.data, 0, expected + 1)))
@@ -1314,6 +1316,26 @@ def scenario_sweep_order_b(check):
     bench.run_refresh()
     check.expect(engine.refresh is not None and engine.refresh.region == second and engine.commit_pending,
                  "waiting wrap goes first while the commit is pending")
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(not engine.commit_pending and engine.key == OTHER_KEY, "commit done once idle")
+    check.expect(engine.refresh is not None and engine.refresh.region == requested, "then the sweep")
+
+    # refreshes that start while a commit holds the sweep back are not counted
+    bench = Bench(engine_class=ShortSweepEngineB)
+    engine = bench.engine
+    first_wrap, second_wrap = _sweep_order_setup(bench, [swept, first, second], requested)
+    engine.request_sweep(requested)
+    engine.write_key(OTHER_KEY, TEST_BASE)
+    engine.ring_write(REG_CTRL, 0)
+    engine.commit()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == first and not engine.sweep_ahead,
+                 "refresh under a pending commit is not a refresh ahead")
+    bench.deliver()
+    bench.run_refresh()
+    check.expect(engine.refresh is not None and engine.refresh.region == second and not engine.sweep_ahead,
+                 "nor is the next one")
     bench.deliver()
     bench.run_refresh()
     check.expect(not engine.commit_pending and engine.key == OTHER_KEY, "commit done once idle")

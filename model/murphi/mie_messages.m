@@ -787,9 +787,9 @@ begin
     add_digest(l);
   case action_wrap:
     cover !(REVISION_B & COMMITS) | sweep_request & commit_pending
-      "refresh ahead recorded while a commit holds the sweep back";
-    if REVISION_B & sweep_request then
-      assert !seen_ahead | commit_pending "second refresh ahead of a requested sweep";
+      "refresh started while a commit holds the sweep back";
+    if REVISION_B & sweep_request & !commit_pending then
+      assert !seen_ahead "second refresh ahead of a requested sweep";
       seen_ahead := true;
       sweep_ahead := true;
     endif;
