@@ -112,11 +112,11 @@ lower-left corner and ``VDD`` at that first bump. Each bump must land on the
 M9 straps of its own net under its 20 um pad. The M9 straps run north to
 south, 2 um wide, and alternate ``VDD`` and ``VSS`` every 3.125 um, with a
 ``VDD`` strap centred 1.5625 um west of each bump column and a ``VSS`` strap
-1.5625 um east of it. The block's own static drop is 1.42% on ``VDD`` and
-1.74% on ``VSS`` at 1.25 times full-load power, worst at the clock trunk and
-root buffers in the northeast quarter, and 0.93% and 1.04% in shift
-(``make check-ir`` in the release 1.1 run of ``make signoff``, from a fresh
-clone of commit ``1077aea``, typical corner). The
+1.5625 um east of it. The block's own static drop is 1.43% on ``VDD`` and
+1.66% on ``VSS`` at 1.25 times full-load power, worst at the clock trunk and
+root buffers in the northeast quarter, and 0.96% and 1.02% in shift
+(``make check-ir`` in the release 1.2 run of ``make signoff``, from a fresh
+clone of commit ``7e8f526``, typical corner). The
 block keeps its drop within 2.7% per rail, so at least 0.3 points of the 3%
 remain for the package and the chip's bumps.
 
@@ -125,10 +125,10 @@ Clocks and port timing
 
 ``clk_core`` (850 MHz in ``func``) enters at the northeast corner and
 ``clk_ring`` (100 MHz, asynchronous) on the west edge. On the layout of the
-release 1.1 run of ``make signoff`` (a fresh clone of commit ``1077aea``),
-the tree reaches the ``clk_core`` registers and SRAMs 282.8 to
-307.9 ps after the pin at the slow corner (25.2 ps of skew) and 184.1 to
-207.4 ps at the fast corner (23.3 ps). The chip's tree to the memory controller and the
+release 1.2 run of ``make signoff`` (a fresh clone of commit ``7e8f526``),
+the tree reaches the ``clk_core`` registers and SRAMs 279.4 to
+309.6 ps after the pin at the slow corner (30.2 ps of skew) and 180.4 to
+206.0 ps at the fast corner (25.6 ps). The chip's tree to the memory controller and the
 encryption engine must be balanced to these.
 
 Every port budget counts from the mean clock arrival at the block's
@@ -224,7 +224,7 @@ line, each with the polarity of the data at its scan input (``true`` or
 ``inverted``), since the kit's scan flop has only an inverting output.
 ``scan_groups.txt`` lists, for each group gate, the clock sinks that its
 subtree drives (register clock gates, flops and SRAM clocks), each with the
-number of flops behind it and the group that the RTL gave it. Chains are 1,335 or 1,336 flops long and
+number of flops behind it and the group that the RTL gave it. Chains are 1,342 or 1,343 flops long, the spare flops included, and
 none crosses groups, so none has a lockup latch.
 
 Spare cells

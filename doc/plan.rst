@@ -275,8 +275,8 @@ MAC slot beside a sweep. Its table of instance power covers every register
 and clock pin. The vectorless estimate gives each MAC register half a toggle
 a cycle, every other register on the line's path an eighth, the keys, ring
 and fault log none, and no net more than half a toggle a cycle. On the
-release 1.1 layout (run ``release11``) the simulation gives 29.9 mW of cell power and
-the vectorless estimate 38.5 mW, so the drop check takes the vectorless
+release 1.2 layout (run ``release12``) the simulation gives 29.9 mW of cell power and
+the vectorless estimate 38.2 mW, so the drop check takes the vectorless
 estimate and scales it by 1.25. Shift gives every flop half a toggle at the
 200 MHz group rate, with the SRAMs idle.
 

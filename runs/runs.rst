@@ -309,6 +309,15 @@ without fill and taps. The sign-off rows give sign-off's own figures.
      -
      -
      - 15,317
+   * - ``release12``
+     - release 1.2, ``make signoff`` from a fresh clone of ``7e8f526``,
+       ``SIGNOFF PASS`` against the baseline of ``spare_record``
+     - +38.6
+     -
+     - +5.1
+     -
+     - 0
+     - 15,317
 
 The sign-off rows count sign-off's own slacks over every mode and corner.
 
@@ -1157,4 +1166,35 @@ cells, hold buffers 3.93% of cell area, utilization 59.8% placed and 62.0%
 final. The drop at 1.25 times full load was 1.43% on VDD and 1.66% on VSS
 (vectorless 38.2 mW against 29.9 mW from the netlist), and in shift 0.96%
 and 1.02%.
+
+Release 1.2 (``release12``)
+---------------------------
+
+Release 1.2 was built by ``make signoff`` in a fresh clone of commit
+``7e8f526`` with an empty build folder, followed by ``make views`` and
+``make views-check`` in the same clone. The flow rebuilt the layout of
+``flow_spare`` with the same DEF (SHA-1 ``8435d963``). The whole target took
+3 h 1 min, the sign-off run 2 h 31 min of it at four threads, on a machine
+that was also running other work. It passed every check in every mode and compared its 28 figures with
+the baseline of ``spare_record``::
+
+  PASS  gatesim      24 of 24 items passed, 7480 s
+  PASS  drc          3 of 3 items passed, 8115 s
+  PASS  mutants      2 of 2 items passed, 8888 s
+  PASS  clocks       27 of 27 items passed, 9282 s
+  PASS  sdc          30 of 30 items passed, 9287 s
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF PASS mie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``spare_record``, and ``timed_endpoints`` rose by
+301 to 134,035 with the spare flops' pins, within its 2%. The sign-off drop
+at the refresh run's power of 71.08 mW was 0.92% on VDD and 1.52% on VSS.
+The mutants check caught 27 of 30 (90%) with the survivors 5, 9 and 21 of
+release 1.1, and 20 of 20 in control logic; coverage was 96.8% of lines and
+96.8% of branches. The own checks, run beside and after it on the same
+layout, gave the figures of ``flow_spare``. ``make views`` built every view,
+with ``spare_cells.txt`` beside the chain and group files, and
+``make views-check`` read back the abstract (245.160 x 165.240 um, 2,534
+signal pins and 15 bumps on M9), both timing models and the netlist with
+each mode's constraints. The excerpt is ``runs/signoff/release12.txt``.
 
