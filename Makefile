@@ -6,6 +6,7 @@ CONFIG = signoff/mie.toml
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: all ci ci-steps model unit bench function early signoff clean
 
