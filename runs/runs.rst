@@ -1198,3 +1198,58 @@ with ``spare_cells.txt`` beside the chain and group files, and
 signal pins and 15 bumps on M9), both timing models and the netlist with
 each mode's constraints. The excerpt is ``runs/signoff/release12.txt``.
 
+First ECO trials of revision B (``sweep_standin``, ``sweep_trial``)
+-------------------------------------------------------------------
+
+The ECO stage (``make spare``) was tried on copies of the routed layout of
+``flow_spare``, outside the build folder: first on a stand-in change of the
+sweep start (a 6-bit age counter and a changed start term), then on
+revision B's RTL patch. In each, the router's ``update_netlist`` computed the
+patch in a trial that was then undone, since on the routed layout itself it
+also removes 3,838 buffers (hold, repair and port buffers) that the new
+netlist lacks. Synthesis mapped the patch onto the spare kinds in 13
+variants, each proved equal to the extracted patch, and the variant and
+placement with the best estimated slack were wired and routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stand-in
+     - revision B
+   * - patch
+     - 6 registers, 35 gates, 14 moved pins
+     - 7 registers, 39 gates, 9 moved pins, 6 base gates left unloaded
+   * - spares used
+     - 43 (6 flops)
+     - 58 (7 flops)
+   * - distance from target, mean and worst
+     - 13.9 um, 39.0 um
+     - 20.6 um, 54.5 um
+   * - ``frozen``: cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - ``frozen``: ``nets_rerouted``
+     - 69
+     - 106
+   * - DRC after detailed route
+     - 0
+     - 0
+   * - setup at SS, func (sign-off's extraction)
+     - +2.6 ps
+     - −15.8 ps
+   * - hold at FF, func
+     - +5.1 ps
+     - +5.1 ps
+
+On revision B's patch the sign-off's ``equiv`` (6 of 6), ``frozen`` (5 of 5)
+and ``routing`` (5 of 5) passed, and the ECO netlist was proved equal to the
+patched RTL. The setup miss is on the path from ``_096852_`` through four
+spare gates (175 ps) and ``rebuffer6319`` to ``u_slot.s1_region``: the patch
+that ``update_netlist`` finds rebuilds part of the start grant's cone, and
+the x1 spares lie 10 to 50 um apart. The stage's own estimate ranked the
+mappings only to about 10 ps and read 20 to 30 ps worse than the sign-off.
+No hold miss was found, so no spare buffer was added. Drc, the scan shift
+simulation of the changed chains and slew repair were not run on these
+trials.
+
