@@ -56,8 +56,10 @@ check-scan:
 
 # control outputs known after reset from an all-unknown start, on the RTL,
 # the synthesized netlist and the layout's netlist
-# XSTATE_PATCH applies a patch to a copy of the RTL.
+# XSTATE_PATCH applies a patch to a copy of the RTL, XSTATE_RTL names another
+# source folder.
 XSTATE_DIR = $(CHECK_DIR)/xstate
+XSTATE_RTL ?= $(CHECKS_ROOT)/rtl
 XSTATE_PATCH ?=
 XSTATE_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 xstate_run = $(call four_state_sim,reset_xstate_tb,$(XSTATE_DIR)/cells.v $(1) $(SRAM_MODELS) \
@@ -67,9 +69,9 @@ check-xstate:
 	rm -rf $(XSTATE_DIR)
 	mkdir -p $(XSTATE_DIR)
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py models --kit $(KIT_MODELS) --out $(XSTATE_DIR)/cells.v
-	cp -r $(CHECKS_ROOT)/rtl $(XSTATE_DIR)/rtl
+	cp -r $(XSTATE_RTL) $(XSTATE_DIR)/rtl
 	$(if $(XSTATE_PATCH),patch -d $(XSTATE_DIR)/rtl -p1 < $(abspath $(XSTATE_PATCH)))
-	@echo "xstate: RTL$(if $(XSTATE_PATCH), with $(XSTATE_PATCH))"
+	@echo "xstate: RTL of $(XSTATE_RTL)$(if $(XSTATE_PATCH), with $(XSTATE_PATCH))"
 	$(call xstate_run,$(XSTATE_DIR)/rtl/*.sv,rtl)
 	@echo "xstate: synthesized netlist $(XSTATE_NETLIST)"
 	test -r $(XSTATE_NETLIST)
@@ -92,10 +94,12 @@ check-clock:
 	test $$status -eq 0
 
 # SLVT share of the cells and hold buffer area
+# The logs of every stage that led to the layout count its hold buffers.
 MIX_DIR = $(CHECK_DIR)/mix
+CHECK_LOG_DIRS ?= $(sort $(CHECK_LOGS) $(CHECK_FLOW_DIR)/logs/asap7/mie/base)
 check-cell-mix:
 	mkdir -p $(MIX_DIR)
-	$(call check_openroad,MIX_DEF=$(CHECK_DEF) MIX_LOGS='$(sort $(CHECK_LOGS) $(CHECK_FLOW_DIR)/logs/asap7/mie/base)',scripts/cell_mix.tcl) > $(MIX_DIR)/mix.log 2>&1; \
+	$(call check_openroad,MIX_DEF=$(CHECK_DEF) MIX_LOGS='$(CHECK_LOG_DIRS)',scripts/cell_mix.tcl) > $(MIX_DIR)/mix.log 2>&1; \
 	  status=$$?; grep -E "^(mix|FAULT|cell mix)|rror" $(MIX_DIR)/mix.log; test $$status -eq 0
 
 # utilization as cells and macros over the core, placed and final
@@ -132,13 +136,15 @@ IR_POWER_TABLE ?= $(CHECKS_ROOT)/build/signoff/mie/power/instances.tsv
 check-ir: export IR_POWER_TABLE := $(IR_POWER_TABLE)
 
 # IR maps of both cases from the last check-ir
+IR_MAP_DIR ?= $(CHECKS_ROOT)/doc/images
 ir-maps:
+	mkdir -p $(IR_MAP_DIR)
 	$(PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py --title "1.25 x full load" \
 	  --vdd $(IR_DIR)/full/VDD.csv --vss $(IR_DIR)/full/VSS.csv --def $(CHECK_DEF) \
-	  --out $(CHECKS_ROOT)/doc/images/ir_full_load.png
+	  --out $(IR_MAP_DIR)/ir_full_load.png
 	$(PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py --title "shift, 50% toggle" \
 	  --vdd $(IR_DIR)/shift/VDD.csv --vss $(IR_DIR)/shift/VSS.csv --def $(CHECK_DEF) \
-	  --out $(CHECKS_ROOT)/doc/images/ir_shift.png
+	  --out $(IR_MAP_DIR)/ir_shift.png
 
 # hand-off views read back in fresh sessions
 # The abstract and both timing models are read with the block as a macro in a
