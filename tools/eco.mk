@@ -5,6 +5,7 @@
 SPARE_VARIANT = sweep
 SPARE_FLOW_DIR ?= $(FLOW_DIR)
 SPARE_BASE ?= $(ECO_RESULTS)
+SPARE_BASE_SPARES ?= $(RESULTS)/spare_cells.txt
 SPARE_SYN_DIR ?= $(MIE_ROOT)/build/eco/syn
 SPARE_RTL_DIR ?= $(MIE_ROOT)/build/eco/src/rtl
 SPARE_SOURCES ?= eco-sources
@@ -13,23 +14,33 @@ SPARE_LOGS = $(SPARE_FLOW_DIR)/logs/asap7/mie/$(SPARE_VARIANT)
 SPARE_REPORTS = $(SPARE_FLOW_DIR)/reports/asap7/mie/$(SPARE_VARIANT)
 SPARE_PATCH = $(SPARE_FLOW_DIR)/spare_patch
 SPARE_CHECK = $(realpath $(SPARE_FLOW_DIR))/spare_check
-SPARE_REMAPS = 0 1 2 3 4 5 6 7 8 9 10 11 12
+SPARE_REMAPS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
+# The router's result hangs on its thread count, so the stage keeps its own.
+SPARE_THREADS = 4
 SPARE_STAMP := $(shell date +%Y%m%d_%H%M%S)
 SPARE_EXTRACT ?= $(MIE_ROOT)/build/signoff/sweep_extract_$(SPARE_STAMP)
-SPARE_MAKE = $(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk -f $(MIE_ROOT)/tools/eco.mk
+SPARE_MAKE = $(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk -f $(MIE_ROOT)/eco/eco.mk -f $(MIE_ROOT)/tools/eco.mk
 SPARE_ORFS = cd $(MIE_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(MIE_ROOT)/flow/config.mk WORK_HOME=$(SPARE_FLOW_DIR) FLOW_VARIANT=$(SPARE_VARIANT) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) MIE_ROOT=$(MIE_ROOT) MIE_NETLIST=$(SPARE_SYN_DIR)/mie.v \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(SPARE_THREADS) MIE_ROOT=$(MIE_ROOT) MIE_NETLIST=$(SPARE_SYN_DIR)/mie.v \
   DONT_USE_CELLS='$(DONT_USE)' -o $(SPARE_RESULTS)/1_2_yosys.v -o $(SPARE_RESULTS)/1_2_yosys.sdc
 SPARE_LIBS = $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 
-# synthesis of the patched RTL
+# synthesis of the patched RTL, held to the operators of the base
+# The frozen RTL is built again to record its choices, and must give the
+# base's netlist exactly, or the record would not be the base's.
+SPARE_CHOICES_DIR ?= $(MIE_ROOT)/build/eco/syn_base
+SPARE_CHOICES = $(SPARE_CHOICES_DIR)/choices.txt
 .PHONY: spare-syn
 spare-syn: $(SPARE_SOURCES)
-	$(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk syn SYN_DIR=$(SPARE_SYN_DIR) \
-	  RTL_FILES="$(sort $(wildcard $(SPARE_RTL_DIR)/*.sv))" THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk syn SYN_DIR=$(SPARE_CHOICES_DIR) THREADS=$(THREADS) \
+	  SYNTH_SCRIPT=tools/eco_synth.tcl SYNTH_ENV="SYNTH_CHOICES=$(SPARE_CHOICES) SYNTH_CHOICES_MODE=record"
+	cmp $(SPARE_CHOICES_DIR)/mie.v $(MIE_NETLIST)
+	$(MAKE) --no-print-directory -f $(MIE_ROOT)/tools/tools.mk syn SYN_DIR=$(SPARE_SYN_DIR) THREADS=$(THREADS) \
+	  RTL_FILES="$(sort $(wildcard $(SPARE_RTL_DIR)/*.sv))" \
+	  SYNTH_SCRIPT=tools/eco_synth.tcl SYNTH_ENV="SYNTH_CHOICES=$(SPARE_CHOICES) SYNTH_CHOICES_MODE=follow"
 
 # patch from the routed base and the new netlist, then mapped onto the spare
 # kinds in each variant and proved against the extracted patch
@@ -74,6 +85,8 @@ spare-eco: spare-patch
 	  $(SPARE_MAKE) spare-finish && \
 	  $(SPARE_MAKE) spare-timing SPARE_ROUND=2 SPARE_HOLD_FIX=0; \
 	fi
+	python3 $(MIE_ROOT)/scripts/spare_list.py --spares $(SPARE_BASE_SPARES) --def $(SPARE_RESULTS)/6_final.def \
+	  --out $(SPARE_RESULTS)/spare_cells.txt
 
 .PHONY: spare-finish
 spare-finish:
@@ -147,6 +160,22 @@ spare-equivalence:
 	$(SPARE_JOB) > $(SPARE_EQ)/rtl/job.yaml
 	cd $(SPARE_EQ)/rtl && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict" run.log; exit $$status
 
+# The stage is redone only when the base layout, the new netlist or the
+# stage's scripts change in content.
+SPARE_INPUTS = $(SPARE_BASE)/6_final.odb $(SPARE_BASE)/6_final.sdc $(SPARE_SYN_DIR)/mie.v \
+  $(addprefix $(MIE_ROOT)/,tools/eco.mk tools/eco_patch.tcl tools/eco_remap.tcl tools/spare_eco.tcl \
+  tools/eco_netlist.tcl flow/spare_timing.tcl scripts/spare_list.py)
 .PHONY: spare
-spare: spare-eco
-	$(SPARE_MAKE) spare-check
+spare: eco spare-syn
+	mkdir -p $(SPARE_FLOW_DIR)
+	sha1sum $(SPARE_INPUTS) > $(SPARE_FLOW_DIR)/spare_inputs.sha1
+	if test -r $(SPARE_RESULTS)/6_final.gds && cmp -s $(SPARE_FLOW_DIR)/spare_inputs.sha1 $(SPARE_RESULTS)/inputs.sha1; then \
+	  echo "spare: inputs unchanged"; \
+	else \
+	  $(SPARE_MAKE) spare-eco && $(SPARE_MAKE) spare-check && \
+	  cp $(SPARE_FLOW_DIR)/spare_inputs.sha1 $(SPARE_RESULTS)/inputs.sha1; \
+	fi
+
+# sign-off of the ECO layout, after the base's
+signoff: spare
+signoff: ECO_CONFIG += -j 4

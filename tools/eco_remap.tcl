@@ -1,7 +1,9 @@
 # The patch is built in variants, one a run, for area, for the timing budget
 # or for speed beyond it, each with the scarcest spare kinds barred or not,
 # and some again from another seed. The spare stage maps and times each, and
-# keeps the best.
+# keeps the best. In the last variants each gate counts up to twice its
+# library delay, as the x1 spares did with their wires in the first trials,
+# so that late inputs pass fewer of them.
 set variants {
   {area {}}
   {area {AND4x1_ASAP7_75t_L}}
@@ -16,13 +18,20 @@ set variants {
   {balanced {AND4x1_ASAP7_75t_L} 1}
   {speed {} 1}
   {speed {AND4x1_ASAP7_75t_L} 1}
+  {speed {} 0 2.0}
+  {speed {AND4x1_ASAP7_75t_L} 0 2.0}
+  {balanced {} 0 2.0}
+  {speed {} 1 2.0}
+  {speed {} 0 1.5}
+  {balanced {} 0 1.5}
 }
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set folder $::env(ECO_PATCH_DIR)
 set index [lindex $argv 0]
-lassign [concat [lindex $variants $index] 0] goal barred_kinds seed
+set variant [lindex $variants $index]
+lassign [concat $variant [lrange {{} {} 0 1.0} [llength $variant] end]] goal barred_kinds seed derate
 set run $folder/remap_$index
 file mkdir $run
 set spares {
@@ -60,6 +69,9 @@ if {$goal eq "area"} {
   synthesize -effort high -goal area
 } else {
   read_sdc $folder/patch.sdc
+  if {$derate != 1.0} {
+    set_timing_derate -late -cell_delay $derate
+  }
   synthesize -effort high -goal $goal -seed $seed
 }
 write_verilog -noattr $run/remap.v

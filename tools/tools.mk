@@ -30,14 +30,15 @@ MACROS = fakeram_256x64 fakeram7_64x256
 .PHONY: syn
 syn: $(MIE_NETLIST)
 
-$(MIE_NETLIST): $(RTL_FILES) $(wildcard $(MIE_ROOT)/constraints/*.sdc) $(MIE_ROOT)/tools/synth.tcl
+SYNTH_SCRIPT ?= tools/synth.tcl
+$(MIE_NETLIST): $(RTL_FILES) $(wildcard $(MIE_ROOT)/constraints/*.sdc) $(MIE_ROOT)/tools/synth.tcl $(MIE_ROOT)/$(SYNTH_SCRIPT)
 	mkdir -p $(SYN_DIR)
-	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYN_DIR) SYNTH_THREADS=$(THREADS) \
+	cd $(MIE_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYN_DIR) SYNTH_THREADS=$(THREADS) $(SYNTH_ENV) \
 	  SYNTH_MACROS="$(MACROS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TOP=mie \
 	  SYNTH_PARAMETERS="ROUNDS_PER_PASS=$(ROUNDS_PER_PASS)" SYNTH_SOURCES="$(RTL_FILES)" \
 	  SYNTH_SDC=constraints/mie_flow.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  $(GATESYN) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
-	grep -E "FLOW-040|PROOF-001" $(SYN_DIR)/synth.log
+	  $(GATESYN) $(SYNTH_SCRIPT) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-063|PROOF-001" $(SYN_DIR)/synth.log
 
 # outline from the synthesized netlist
 
@@ -204,31 +205,40 @@ routed-picture: eco
 	mkdir -p $(MIE_ROOT)/doc/images
 	magick $(ECO_REPORTS)/routed_full.png -resize 800x $(MIE_ROOT)/doc/images/routed.png
 
-# hand-off views
+# hand-off views of the layout that ships, revision B's ECO layout
 # The Liberty of the top is written at the slow and the fast corner, each in a
 # session with that corner alone, beside the GDS, LEF abstract, netlist, SPEF
 # and SDC.
 # The timing views come from the constraints without their driving cells,
 # which the model would otherwise count into every arc. Each mode's
-# constraints are written out resolved, in a session with both corners.
+# constraints are written out resolved, in a session with both corners. The IR
+# maps are drawn from the drop check of the same layout, which make signoff
+# runs.
 VIEWS_DIR ?= $(MIE_ROOT)/build/views
 VIEWS_MODES = func shift capture
+VIEWS_RESULTS = $(SPARE_RESULTS)
+VIEWS_ORFS = $(SPARE_ORFS)
+VIEWS_CHECKS ?= $(MIE_ROOT)/build/checks_eco
 .PHONY: views
-views: eco
+views: spare
+	test -r $(VIEWS_CHECKS)/ir/full/VDD.csv && test -r $(VIEWS_CHECKS)/ir/shift/VDD.csv \
+	  || (echo "views: no drop results of the ECO layout in $(VIEWS_CHECKS)/ir, which make signoff writes"; exit 1)
 	mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_views.sdc
+	grep -v "^set_driving_cell" $(VIEWS_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_views.sdc
 	for corner in slow fast; do \
-	  $(ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
+	  $(VIEWS_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
 	done
 	for mode in $(VIEWS_MODES); do \
-	  $(ECO_ORFS) run VIEWS_MODE=$$mode RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
+	  $(VIEWS_ORFS) run VIEWS_MODE=$$mode RUN_SCRIPT=$(MIE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/mie.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/mie.v
-	cp $(ECO_RESULTS)/6_final.def $(VIEWS_DIR)/mie.def
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/mie.spef
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS_DIR)/mie.sdc
-	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_groups.txt $(RESULTS)/spare_cells.txt $(VIEWS_DIR)/
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/mie.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/mie.v
+	cp $(VIEWS_RESULTS)/6_final.def $(VIEWS_DIR)/mie.def
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/mie.spef
+	cp $(VIEWS_RESULTS)/6_final.sdc $(VIEWS_DIR)/mie.sdc
+	cp $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS_RESULTS)/scan_groups.txt $(VIEWS_RESULTS)/spare_cells.txt $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory -f $(MIE_ROOT)/scripts/checks.mk ir-maps CHECK_VARIANT=$(SPARE_VARIANT) \
+	  CHECK_DIR=$(VIEWS_CHECKS) IR_MAP_DIR=$(VIEWS_DIR)
 	ls -l $(VIEWS_DIR)
 
 # sign-off of the routed layout in every mode, after the whole flow
