@@ -530,7 +530,12 @@ being written again. While a commit is pending, writes to the key words and
 ``BASE`` are ignored, and so is a write of ``CTRL`` that sets the enable (both
 of its bits are then left as they were). A commit made while the engine is
 enabled therefore waits until software clears the enable. A sweep requested
-while a commit is pending is sent to the core once the commit is done.
+while a commit is pending is sent to the core once the commit is done. A commit
+written after the ring has passed a sweep request on holds that sweep back only
+from the time it reaches the core, at least 2 ``clk_ring`` cycles after edge C
+(see Sweep start in revision B). With the engine disabled and idle the sweep's
+start is therefore decided first, and the commit is carried out once that
+sweep has ended.
 Traffic resumes when software sets ``CTRL.enable``. After a commit every line
 of the window counts as counter 0 in epoch 0, so the encryption engine
 initializes the window by writing it.
@@ -834,6 +839,10 @@ Requests that meet
    * - a sweep request and a pending commit
      - the commit first. The request is counted from the end of the commit,
        whether the ring or the core holds it meanwhile.
+   * - a commit written after the ring has passed a sweep request on
+     - the sweep first when its start is decided before the commit reaches
+       the core, as it always is with the engine disabled and idle. The
+       commit then waits for the sweep's end and does not move T.
    * - a wrap starts a refresh while a commit holds sweeps back
      - the refresh is not a refresh ahead. Once the commit is done, the sweep
        is counted from its end and takes priority at age 43, or at once if a

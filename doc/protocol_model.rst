@@ -991,21 +991,32 @@ the sweep starts when that refresh ends, and A0's wrap starts last.
 30. **Write decided as the refresh ahead ends.** As case 28, with a write of
     C1, and in a second run a wrap of C1, taken on ``ee_wr`` at each offset
     from 12 cycles before edge A of the refresh ahead to 2 cycles after it.
-    Expected: C1 is decided before the refresh ahead ends or after the sweep
-    of A has started, never in between, so a wrap of C1 waits for the
-    sweep's end and never starts a refresh ahead of it, and C1's done pulse
-    keeps the order of its line. Repeat with wraps of D0, D1 and D2 waiting
-    for the refresh ahead and a write of another line behind C1 in the
-    write queue. Expected: a C1 not decided before the refresh ahead ends is
-    decided after the sweep's start, once the three waiting wraps have been
-    tried again, and before the write behind it. When C1 does not wait, its
-    done pulse comes before that write's.
+    Expected: C1 is decided before the refresh ahead ends or after the sweep of
+    A has started, never in between, and no write is moved into the wait
+    buffer. No write is granted from the edge after the closing slot of the
+    refresh ahead until the start of the sweep is granted. A write that does
+    not wait reaches ``mc_wr`` a fixed number of edges after its grant, as a
+    wrap does, which is granted 4 edges before its refresh's first request, so
+    the grants can be checked on ``mc_wr``. A wrap of C1 waits for the sweep's
+    end and never starts a refresh ahead of it, and a write of C1 keeps the
+    order of ``ee_wr`` on ``mc_wr`` and ``ee_wr_done``. Repeat with wraps of
+    D0, D1 and D2 waiting for the refresh ahead, C1 taken at edge A and a write
+    of another line behind it in the write queue. Expected: C1 is decided after
+    the sweep's start, once the three waiting wraps have been tried again, and
+    before the write behind it, and the done pulses of C1 and of that write
+    come in ``ee_wr`` order.
 31. **Commit behind a request.** With ``CTRL.enable`` clear and the key words
     and ``BASE`` written, request a sweep of A with no refresh running and
-    write ``CMD.commit`` in the next frame. Repeat with the commit pending in
-    the ring when ``CMD.sweep`` arrives, and with the request made after a
-    core reset and before the first commit. Expected: no sweep starts before
-    the commit is done, and the sweep of A makes its first request within 64
+    write ``CMD.commit`` in the next frame. Expected: the core holds the
+    request from C + 1 and no write asks for a slot, so the start is decided
+    a few cycles later, before the commit reaches the core at least two
+    ``clk_ring`` cycles after C. The sweep of A makes its first request
+    within 64 cycles of T, which is C here, ``STATUS.commit_pending`` stays
+    set while the sweep runs, and the commit is carried out only once the
+    engine is idle after the sweep. Repeat with the commit pending in the
+    ring when ``CMD.sweep`` arrives, and with the request made after a core
+    reset and before the first commit. Expected: no sweep starts before the
+    commit is done, and the sweep of A makes its first request within 64
     cycles of T, here the first ``clk_core`` edge after the fifth
     ``clk_ring`` edge that follows the rise of ``mc_rd_ready`` at the end of
     the commit.
