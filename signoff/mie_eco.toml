@@ -20,7 +20,8 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [power]
 # the refresh run's closing window of saturated demand beside a sweep, as in
-# the base configuration
+# the base configuration, which opens and closes at the same times on
+# revision B
 workload = "test=refresh"
 from_ns = 367000
 to_ns = 390000
