@@ -386,3 +386,14 @@ B those from B1 on. The covering tests are named by their bench run
        ``mc_wr_ready`` high.
      - no test, the figures are derived in the Design plan, section Waiting
        writes
+   * - B15
+     - A commit written in the ring frame after a sweep request reaches the
+       core at least 2 ``clk_ring`` cycles after edge C, by which time the
+       core holds the request. With the engine disabled and idle the sweep
+       starts first, where case 31 and the row of a sweep request and a
+       pending commit expected the commit first.
+     - low
+     - Commit and Requests that meet state that such a commit holds the
+       sweep back only from its arrival at the core, so the sweep starts
+       first and the commit waits for its end. Case 31 expects that order.
+     - case 31

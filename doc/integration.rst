@@ -10,8 +10,11 @@ connect, time and test the block.
 Views
 -----
 
-``make views`` builds the layout with its ECO and writes the views to
-``build/views``. Nothing in it is committed.
+The block ships as revision B, made as a metal-only ECO on the spare cells of
+the release 1.2 layout (see Revision B below). ``make views`` builds that
+layout, with the hold ECO of the base and revision B's ECO, and writes its
+views to ``build/views``. It draws the IR maps from the drop check of the same
+layout, which ``make signoff`` runs first. Nothing in the folder is committed.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +46,10 @@ Views
      - scan chains and stagger groups, described under Test below
    * - ``spare_cells.txt``
      - spare cell clusters with their boxes, and each spare cell's instance,
-       master and origin, described under Spare cells below
+       master, origin and use (``used``, ``free`` or ``tie``), described under
+       Spare cells below
+   * - ``ir_full_load.png``, ``ir_shift.png``
+     - static drop maps of both rails at 1.25 times full load and in shift
 
 ``make views-check`` reads the views back in fresh timer sessions. It loads
 the abstract, both timing models and the netlist, links the block as a macro
@@ -227,11 +233,35 @@ subtree drives (register clock gates, flops and SRAM clocks), each with the
 number of flops behind it and the group that the RTL gave it. Chains are 1,342 or 1,343 flops long, the spare flops included, and
 none crosses groups, so none has a lockup latch.
 
+Revision B
+----------
+
+Revision B bounds the wait of a requested sweep (Interface specification,
+section Sweep start in revision B). Everything else at the ports is as in
+revision A: the pins, their timing budgets, the registers and the scan
+chains are unchanged.
+
+- A requested sweep that is neither refused nor withdrawn makes its first
+  request on ``mc_rf`` at most 64 ``clk_core`` cycles after edge T of that
+  section, however busy ``ee_wr`` and ``mc_rd`` are.
+- At most one refresh that starts after the request goes ahead of the sweep.
+- For each requested sweep, demand is granted no slot for at most 7 cycles
+  while the start has priority, and the start then takes one slot.
+- Each requested sweep that starts while a write is held adds one refresh to
+  that write's wait, so to the longest hold of ``ee_wr`` (plan, section
+  Waiting writes).
+
+The layout of revision B has the cells, pins, outline and mesh of release
+1.2. It uses 62 of the spare cells, 7 flops and 55 gates, which
+``spare_cells.txt`` marks as used, and changes 57 nets and adds 55.
+
 Spare cells
 -----------
 
 The layout carries 884 spare cells in 34 clusters, so that a late change of
-logic can be made in the metal layers alone. Every standard cell lies within
+logic can be made in the metal layers alone. Revision B uses 62 of them, most
+in the clusters beside the slot arbiter (18 cells of ``spare_16`` and 16 of
+``spare_21``), and 754 gates and flops remain free. Every standard cell lies within
 25 um of a cluster (23.0 um at most on the placed layout). A cluster is about
 2.5 x 2.7 um and holds the 26 cells below. Clusters are named ``spare_NN``
 and their cells ``spare_NN_KIND_INDEX``, for example ``spare_17_xor2x1_3``.

@@ -476,3 +476,26 @@ and 36 gates. The spare column counts the 34 clusters of the placed layout.
      - 68
 
 The seven flops are spare scan flops and join the chains of their clock group.
+
+The ECO itself takes more cells than this count. The router finds the patch as
+the difference between the routed base and a synthesis of the patched RTL that
+follows the base's operators, so the patch rebuilds some of the start grant's
+cone around the new terms, 7 registers and 45 gates in all, which the spare
+kinds map to 55 gates. The layout of revision B uses 62 spare cells in 11
+clusters. The clusters beside ``u_slot`` give most of them (18 of the 26 cells
+of ``spare_16`` and 16 of ``spare_21``), so a later change of the slot arbiter
+finds few spares there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - used by the ECO
+   * - scan flop
+     - 7
+   * - AND2, AND4, OR2
+     - 7, 1, 10
+   * - AO22, AOI21, AOI22, OAI21, OAI22
+     - 9, 2, 3, 4, 3
+   * - NAND2, NOR2, XNOR2, inverter
+     - 4, 4, 4, 4
