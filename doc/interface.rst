@@ -425,7 +425,8 @@ Collisions
      - waits until the engine is disabled and idle, traffic goes on under the
        old key meanwhile
    * - demand writes and refresh write-backs on ``mc_wr``
-     - interleaved, the order between the two streams is free
+     - interleaved: while both wait for ``mc_wr`` they take turns, and the
+       order between the two streams is otherwise free
 
 Register ring
 -------------
@@ -523,7 +524,9 @@ Otherwise ``STATUS.commit_pending`` is set, and the core waits until it is
 disabled and idle (no transfer inside, no refresh running, no write waiting).
 It then holds ``mc_rd_ready`` low, waits until no return is left inside, loads
 the 256-bit key and the base in one cycle, clears the region table to {0, 0}
-(256 cycles), and sets the key-valid bit. When the ring sees the commit done,
+(256 cycles), and sets the key-valid bit. ``STATUS.clearing`` is set while
+the table is cleared, and the clear ends at most 8 ``clk_core`` cycles before
+``mc_rd_ready`` rises again. When the ring sees the commit done,
 it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and clears
 ``STATUS.commit_pending``, so the same key cannot be committed again without
 being written again. While a commit is pending, writes to the key words and
