@@ -19,9 +19,9 @@ start = "$base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [power]
-# the refresh run's closing window of saturated demand beside a sweep, as in
-# the base configuration, which opens and closes at the same times on
-# revision B
+# the refresh run's window of saturated demand beside a sweep, as in the
+# base configuration; on revision B's bench it opens and closes 25 cycles
+# later, after the reads of the neighbouring regions
 workload = "test=refresh"
 from_ns = 367000
 to_ns = 390000
