@@ -7,7 +7,8 @@ below with the change made and the test or run that covers it. A second
 reading of the plan added the cases from row 14 on, a review of the wait
 buffer and of the sweep window those from row 20 on, and a review of revision
 B those from B1 on. The covering tests are named by their bench run
-(``+test=NAME``), protocol model or flow script.
+(``+test=NAME``), protocol model or flow script. Cycle figures are those of
+three rounds a pass, the built configuration.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +59,12 @@ B those from B1 on. The covering tests are named by their bench run
      - A line written twice without a read repeats its counter, and the
        digest moves off the counter sum.
      - high
-     - The interface requires one write of a line for each read of it.
-     - interface rule 3 and a bench assertion on its encryption-engine model
+     - A line's first write after a commit carries counter and epoch zero,
+       and every later write carries those returned by a read issued after
+       the previous write of the line was reported. Each such read serves at
+       most one write (interface rule 3).
+     - a bench assertion on its encryption-engine model (a write without
+       such a read fails the run)
    * - 6
      - A core reset alone during a refresh leaves a region split between two
        epochs and loses the held digests.
@@ -160,8 +165,8 @@ B those from B1 on. The covering tests are named by their bench run
      - medium
      - A wait buffer of four entries takes every write that must wait, and
        later writes of other lines pass it. Writes of one line keep their
-       order. Five writes waiting at once still stop the port, for at most
-       the rest of one refresh (Design plan, section Waiting writes).
+       order. Four writes waiting at once stop the port, for at most the
+       rest of one refresh (Design plan, section Waiting writes).
      - message model (wait buffer, full buffer and order cases) and bench
        ``wrap_review`` (lines 9 and 10 of one region, 10 first),
        ``wrap_overlap`` (wraps in one and in two regions under demand
@@ -181,9 +186,9 @@ B those from B1 on. The covering tests are named by their bench run
      - message model (window compare, case 9 with the dependent write) and
        bench ``window_rollback``
    * - 20
-     - With five writes waiting, a write that does not wait is held for the
-       rest of the running refresh and a whole second one, and one more
-       refresh for each further waiting wrap.
+     - With four wraps waiting and a fifth behind them, a write that does
+       not wait is held for the rest of the running refresh and a whole
+       second one, and one more refresh for each further wrap.
      - medium
      - The bound is stated as such in the Design plan, section Waiting
        writes, with 147,447 cycles for a refresh with no demand.

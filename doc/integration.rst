@@ -187,9 +187,10 @@ In test mode each SRAM is disabled and its wrapper returns its own last
 write data, the ring registers take the clock of their group, and the reset
 synchronizers pass the reset pins straight through.
 
-The tester drives the sequence below. Inputs change at least 40% of the
-``clk_core`` period before the edge that takes them, as the shift and
-capture constraints assume.
+The tester drives the sequence below. In shift, ``scan_in[4g + c]`` changes
+within 2 ns after an edge of group g, and every other input within 500 ps
+after a ``clk_core`` edge. In capture, every input changes within 2 ns after
+a ``clk_core`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -243,10 +244,12 @@ chains are unchanged.
 
 - A requested sweep that is neither refused nor withdrawn makes its first
   request on ``mc_rf`` at most 64 ``clk_core`` cycles after edge T of that
-  section, however busy ``ee_wr`` and ``mc_rd`` are.
+  section, however busy ``ee_wr`` and ``mc_rd`` are. This holds at three
+  rounds a pass, as delivered, and the bound is 72 cycles at two.
 - At most one refresh that starts after the request goes ahead of the sweep.
 - For each requested sweep, demand is granted no slot for at most 7 cycles
-  while the start has priority, and the start then takes one slot.
+  (11 at two rounds a pass) while the start has priority, and the start then
+  takes one slot.
 - Each requested sweep that starts while a write is held adds one refresh to
   that write's wait, so to the longest hold of ``ee_wr`` (plan, section
   Waiting writes).

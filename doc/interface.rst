@@ -12,6 +12,9 @@ sum of its line counters in that epoch), so that a line rolled back to an older
 authentic copy is found when its region is swept. When a counter wraps, a
 refresh sequencer sweeps the region, checks every line and re-tags it under the
 next epoch. The pipeline behind the ports is described in the Design plan.
+The MAC runs ``ROUNDS_PER_PASS`` rounds a pass, a parameter of ``mie`` that
+is 3 in every release and may be 2. Cycle figures that depend on it are
+given for three rounds, with the figure for two beside them.
 
 Two revisions are specified. Revision A is the frozen design, shipped in
 releases 1.1 and 1.2. Revision B (release 1.3) is a metal-only change of
@@ -102,7 +105,9 @@ registers.
    * - ``ee_wr_ctr``, ``ee_wr_epoch``
      - in
      - 8, 24
-     - counter and epoch that the last read of the line returned
+     - counter and epoch returned by the read that the write is made from,
+       zero for the line's first write after a commit (rule 3 of Rules for
+       the neighbours)
    * - ``ee_wr_done``
      - out
      - 1
@@ -216,11 +221,12 @@ identifier in every case. For a line inside the window ``ee_rd_ctr`` is the
 counter field of the return and ``ee_rd_epoch`` the epoch used for the check.
 
 On an idle engine ``ee_rd_valid`` rises at most 15 rising edges after the edge
-that accepted the return (14 in the present pipeline). ``mc_rd_ready`` falls
-only while the read queue is full (the encryption engine holding
-``ee_rd_ready`` low, or returns arriving faster than one a slot), while the
-engine has no valid key, while a commit is being carried out, and during a
-core reset.
+that accepted the return. The pipeline takes 14 edges at three rounds a pass,
+and 18 at two, which misses that limit. ``mc_rd_ready`` falls only while the
+read queue is full (the encryption engine holding ``ee_rd_ready`` low, or
+returns arriving faster than one a slot), while the engine has no valid key,
+while a commit is being carried out, and during a core reset. The read queue
+holds four demand returns, and refresh returns take no entry.
 
 Demand writes
 -------------
@@ -252,11 +258,12 @@ re-tagged), c the write's ``ee_wr_ctr`` and e its ``ee_wr_epoch``.
 
 The digest is kept modulo 2^40. Each write taken on ``ee_wr`` gives one
 ``ee_wr_done`` pulse, with its address, once the controller has accepted the
-line on ``mc_wr`` or the engine has discarded it. The pulses of writes that
-did not wait come in the order of ``ee_wr``, and a discarded one among them
-gives its pulse only after every earlier write that did not wait. A write
-that waited gives its pulse when it is done, so the pulses of later writes of
-other lines can come before it.
+line on ``mc_wr`` or the engine has discarded it. For a line sent on ``mc_wr``,
+``ee_wr_done`` rises at the edge after the one at which ``mc_wr`` accepts it.
+The pulses of writes that did not wait come in the order of ``ee_wr``, and a
+discarded one among them gives its pulse only after every earlier write that
+did not wait. A write that waited gives its pulse when it is done, so the
+pulses of later writes of other lines can come before it.
 
 A write of a line that has an earlier write in the wait buffer waits behind
 it, so the writes of one line are decided, sent on ``mc_wr`` and reported in
@@ -293,8 +300,8 @@ the line is stored as a write with an older epoch (counter 1). Rollbacks are
 therefore found only as often as regions are swept. A wrap sweeps its own
 region, and software can request a sweep of any region (see Sweep request and
 fault clear). A pass over all 2,048 regions takes at least 2,048 refreshes,
-0.36 s with no demand and 1.3 s under full demand, and spends one epoch of
-each region.
+0.36 s with no demand and 1.3 s under full demand at three rounds a pass
+(0.51 s and 1.9 s at two), and spends one epoch of each region.
 
 One refresh runs at a time. It moves one region from epoch E to E + 1. It is
 started by a wrapping write of line w, which is the first line of the new
@@ -303,14 +310,15 @@ starts at line w + 1 (line 0 for a sweep request) and runs through the region
 in address order, wrapping at its end, over every line but w.
 
 Each swept line is requested on ``mc_rf`` with the staging slot (sweep index
-modulo 64) as ``mc_rf_tag``. At most 64 lines are in flight. Returns may come in
-any order, with ``mc_rd_refresh`` high and the slot in ``mc_rd_tag[5:0]``, and
-never appear on ``ee_rd``. Each returned line is checked under E with its own
-counter, and re-tagged under E + 1 with counter 0. A line that passes is
-written back on ``mc_wr`` with ECC field {0, new tag}, and its counter is added
-to the sweep sum. A line that fails is logged as a fault of kind 2, adds
-nothing and is not written back, so it keeps failing under E + 1. Write-backs
-leave in sweep order, interleaved with demand writes.
+modulo 64, counting the sweep's first line as 0) as ``mc_rf_tag``. At most 64
+lines are in flight. Returns may come in any order, with ``mc_rd_refresh`` high
+and the slot in ``mc_rd_tag[5:0]``, and never appear on ``ee_rd``. Each
+returned line is checked under E with its own counter, and re-tagged under E +
+1 with counter 0. A line that passes is written back on ``mc_wr`` with ECC
+field {0, new tag}, and its counter is added to the sweep sum. A line that
+fails is logged as a fault of kind 2, adds nothing and is not written back, so
+it keeps failing under E + 1. Write-backs leave in sweep order, interleaved
+with demand writes.
 
 While a line is in the window, the controller accepts no write of it (demand
 writes of window lines wait, and the write-back is not yet sent), so every
@@ -331,8 +339,8 @@ During the sweep each line of the region is in one of three states.
      - expected epoch
    * - new
      - swept lines whose write-back the controller has accepted, failed lines
-       once all lines before them are new, and w from the edge at which its
-       own write is accepted
+       once all lines before them are new, and w once its own write has been
+       accepted
      - E + 1
    * - window
      - presented on ``mc_rf`` (from the edge after ``mc_rf_valid`` rises)
@@ -342,25 +350,31 @@ During the sweep each line of the region is in one of three states.
      - not yet requested, and w until its own write is accepted
      - E
 
-A demand read takes the expected epoch of its line at the edge that accepts the
-return. The region's entry is held by the sequencer while the refresh runs, as
-an old digest (starting from the entry's digest) and a new digest (starting at
-zero). A demand write of an old line adds to the old digest, and one of a new
-line to the new digest. A demand write of a window line waits until the line is
-new. A wrapping write of an old line waits the same way, and is then a write of
-a new line with an older epoch (counter 1). A wrapping write of a new line, or
-of a line in another region, waits until the refresh ends and then starts the
-next refresh. A waiting write is put into the wait buffer and tried again once
-its line is new or the refresh that it waits for has ended. Of the waiting
-writes that may be tried, the one that ``ee_wr`` took first goes first. When a
-refresh ends, every write that waited for it is tried, oldest first, before the
-next write of the write queue is decided, so the oldest waiting wrapping write
-starts the next refresh and the others wait again. A waiting wrap that is
-discarded at the last epoch starts nothing, and the next one is tried. In
-revision B the start or refusal of a requested sweep can come before these
-tries (see Sweep start in revision B). The sequencer requests no line for which
-a demand write has taken its slot and has not yet been accepted by the
-controller. A waiting write has no slot, so it never holds back the sweep.
+A demand read takes the expected epoch that its line has before the edge that
+accepts the return. A return accepted at the edge that accepts the write-back
+of its line, or w's own write, is therefore the copy read before that write
+(rule 1 of Rules for the neighbours) and is checked under E, and only a return
+accepted from the next edge on is checked under E + 1. A demand read of a
+failed line is checked under E or E + 1, which is free, from the edge at which
+every line before it is new until the refresh ends. The region's entry is held
+by the sequencer while the refresh runs, as an old digest (starting from the
+entry's digest) and a new digest (starting at zero). A demand write of an old
+line adds to the old digest, and one of a new line to the new digest. A demand
+write of a window line waits until the line is new. A wrapping write of an old
+line waits the same way, and is then a write of a new line with an older epoch
+(counter 1). A wrapping write of a new line, or of a line in another region,
+waits until the refresh ends and then starts the next refresh. A waiting write
+is put into the wait buffer and tried again once its line is new or the refresh
+that it waits for has ended. Of the waiting writes that may be tried, the one
+that ``ee_wr`` took first goes first. When a refresh ends, every write that
+waited for it is tried, oldest first, before the next write of the write queue
+is decided, so the oldest waiting wrapping write starts the next refresh and
+the others wait again. A waiting wrap that is discarded at the last epoch
+starts nothing, and the next one is tried. In revision B the start or refusal
+of a requested sweep can come before these tries (see Sweep start in revision
+B). The sequencer requests no line for which a demand write has taken its slot
+and has not yet been accepted by the controller. A waiting write has no slot,
+so it never holds back the sweep.
 
 The wrapping line w adds 255 to the sweep sum. When every line is new, the
 sweep sum is compared with the old digest. A difference, or a mark from the
@@ -372,10 +386,11 @@ request or a wrapping write that would take the epoch past 2^24 − 1 logs a
 fault of kind 4 and starts nothing, at the point where it would start its
 refresh. The write is then discarded and the request dropped.
 
-Each returned line is found by its slot, and ``mc_rd_addr`` of a refresh
-return is not used. A refresh return for a slot that is not in flight is
-dropped. The order in which staged lines are checked is free, so when several
-lines fail, the first fault logged may be any of them.
+Each returned line is found by its slot, and ``mc_rd_addr`` and
+``mc_rd_tag[7:6]`` of a refresh return are not used. A refresh return for a
+slot that is not in flight is dropped. The order in which staged lines are
+checked is free, so when several lines fail, the first fault logged may be any
+of them.
 
 The refresh takes at most one MAC slot in four while demand waits, except that
 in revision B the start of a requested sweep with priority takes its slot
@@ -383,9 +398,9 @@ outside this share. When no demand waits it takes every slot that the staging
 SRAMs' single port leaves free. A check or re-tag whose staging read meets a
 refresh return's write in the same cycle gives up its slot, which can be
 granted again two cycles later. A sweep with no demand then takes at most 9
-cycles a line, against 8 at every slot. A line written more than 256 times
-during one refresh of its region waits in the wait buffer until that refresh
-ends.
+cycles a line at three rounds a pass, against 8 at every slot, and at most 13
+against 12 at two. A line written more than 256 times during one refresh of
+its region waits in the wait buffer until that refresh ends.
 
 Collisions
 ----------
@@ -400,7 +415,8 @@ Collisions
        write-back (the controller's order rule makes this the only case),
        under E + 1 after
    * - a read of w during its own refresh
-     - under E until its write is accepted on ``mc_wr``, under E + 1 after
+     - checked under E if accepted before or at the edge that accepts w's
+       write on ``mc_wr``, under E + 1 from the next edge
    * - two writes of one region in adjacent slots
      - both are counted, the digest rises by two
    * - a demand write and a refresh request of one line
@@ -508,40 +524,41 @@ unmapped addresses are ignored. Other frames pass unchanged.
 
 Fields without a stated meaning read as zero. ``CTRL``, ``STATUS`` and
 ``FAULT_*`` show the core's state as it was at most 16 ``clk_ring`` cycles
-before the read. ``CTRL`` is held in the core, so that a ring reset leaves the
-engine enabled. A write of ``CTRL`` reaches the core within 8 ``clk_ring``
+before the read. ``STATUS`` bits 1 to 3 are held in the ring and read as they
+stand at the read. ``CTRL`` is held in the core, so that a ring reset leaves
+the engine enabled. A write of ``CTRL`` reaches the core within 8 ``clk_ring``
 cycles. A write to ``CMD`` with several bits set carries out fault clear,
 commit and sweep, in that order.
 
 Commit
 ~~~~~~
 
-The core's key and window base are loaded only by a commit. Software writes
-all 16 key words and ``BASE``, clears ``CTRL.enable`` and writes
-``CMD.commit``. A commit with ``KEY_WRITTEN`` not all ones is refused and sets
+The core's key and window base are loaded only by a commit. Software writes all
+16 key words and ``BASE``, clears ``CTRL.enable`` and writes ``CMD.commit``. A
+commit with ``KEY_WRITTEN`` not all ones is refused and sets
 ``STATUS.commit_refused``, which the next commit that is taken clears.
 Otherwise ``STATUS.commit_pending`` is set, and the core waits until it is
 disabled and idle (no transfer inside, no refresh running, no write waiting).
-It then holds ``mc_rd_ready`` low, waits until no return is left inside, loads
-the 256-bit key and the base in one cycle, clears the region table to {0, 0}
-(256 cycles), and sets the key-valid bit. ``STATUS.clearing`` is set while
-the table is cleared, and the clear ends at most 8 ``clk_core`` cycles before
-``mc_rd_ready`` rises again. When the ring sees the commit done,
-it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and clears
-``STATUS.commit_pending``, so the same key cannot be committed again without
-being written again. While a commit is pending, writes to the key words and
-``BASE`` are ignored, and so is a write of ``CTRL`` that sets the enable (both
-of its bits are then left as they were). A commit made while the engine is
-enabled therefore waits until software clears the enable. A sweep requested
-while a commit is pending is sent to the core once the commit is done. A commit
-written after the ring has passed a sweep request on holds that sweep back only
-from the time it reaches the core, at least 2 ``clk_ring`` cycles after edge C
-(see Sweep start in revision B). With the engine disabled and idle the sweep's
-start is therefore decided first, and the commit is carried out once that
-sweep has ended.
-Traffic resumes when software sets ``CTRL.enable``. After a commit every line
-of the window counts as counter 0 in epoch 0, so the encryption engine
-initializes the window by writing it.
+It then holds ``mc_rd_ready`` low, waits until no return is left inside, clears
+the key-valid bit, loads the 256-bit key and the base in one cycle, clears the
+region table to {0, 0} (256 cycles), and sets the key-valid bit again.
+``STATUS.clearing`` is set while the table is cleared, and the clear ends at
+most 8 ``clk_core`` cycles before ``mc_rd_ready`` rises again. When the ring
+sees the commit done, it erases ``KEY0`` to ``KEY15`` and ``KEY_WRITTEN`` and
+clears ``STATUS.commit_pending``, so the same key cannot be committed again
+without being written again. While a commit is pending, writes to the key words
+and ``BASE`` are ignored, and so is a write of ``CTRL`` with bit 0 set (both of
+its bits are then left as they were). A commit made while the engine is enabled
+therefore waits until software clears the enable. A ``CMD.commit`` while a
+commit is pending is ignored. A sweep requested while a commit is pending is
+sent to the core once the commit is done. A commit written after the ring has
+passed a sweep request on holds that sweep back only from the time it reaches
+the core, at least 2 ``clk_ring`` cycles after edge C (see Sweep start in
+revision B). With the engine disabled and idle the sweep's start is therefore
+decided first, and the commit is carried out once that sweep has ended. Traffic
+resumes when software sets ``CTRL.enable``. After a commit every line of the
+window counts as counter 0 in epoch 0, so the encryption engine initializes the
+window by writing it.
 
 Sweep request and fault clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,7 +638,8 @@ Slot rule
 
 A requested sweep that is neither refused nor withdrawn makes its first refresh
 request (``mc_rf_valid`` rising with line 0 of the region and ``mc_rf_tag`` 0)
-at most 64 ``clk_core`` cycles after edge T. T is the latest of these edges:
+at most 64 ``clk_core`` cycles after edge T at three rounds a pass, and at most
+72 at two. T is the latest of these edges:
 
 - C.
 - Edge A of the last refresh that runs at C or starts after it and before the
@@ -634,7 +652,8 @@ at most 64 ``clk_core`` cycles after edge T. T is the latest of these edges:
   that waits for a valid key after a core reset.
 - For the request that follows a requested sweep, the first ``clk_core``
   edge after the eighth ``clk_ring`` rising edge that follows that sweep's
-  first ``mc_rf`` request, or that follows its edge T + 62 if it was refused.
+  first ``mc_rf`` request, or that follows its edge T + 62 (T + 70 at two
+  rounds) if it was refused.
 
 A refresh whose last swept line fails its check does not write that line back,
 so the end of its sweep is marked at the ports only by the fault. When that
@@ -647,11 +666,12 @@ given for a sweep behind it.
 
 As in revision A, the first request is not made while a tagged write of line 0
 of the region waits for the controller (see Refresh). It then comes within 2
-cycles of that write's acceptance on ``mc_wr`` if that is later than T + 64. A
-refused sweep makes no refresh request. Its refusal is decided at most 62
-cycles after T, two edges before a started sweep would make its request, and
-``irq_fault`` rises one edge after the decision when ``CTRL.interrupt_enable``
-is set and ``FAULT_COUNT`` was zero.
+cycles of that write's acceptance on ``mc_wr`` if that is later than T + 64 (T
++ 72 at two rounds). A refused sweep makes no refresh request. Its refusal is
+decided at most 62 cycles after T (70 at two rounds), two edges before a
+started sweep would make its request, and ``irq_fault`` rises one edge after
+the decision when ``CTRL.interrupt_enable`` is set and ``FAULT_COUNT`` was
+zero.
 
 The sweep's age counts the ``clk_core`` edges at which it has been eligible,
 from zero each time it becomes eligible. At age 43 the sweep takes priority.
@@ -659,50 +679,62 @@ From the next edge until its start is granted, no demand read or write is
 granted a slot, and the start takes the first free slot whatever demand and
 waiting writes there are. It waits one edge more when a write was granted at
 the edge before, since that write's outcome is not yet known. This takes at
-most 7 edges, so demand loses at most 7 cycles of slots to each requested
-sweep. Before age 43 the start is granted as in revision A.
+most 7 edges at three rounds a pass and 11 at two, so demand loses at most that
+many cycles of slots to each requested sweep. Before age 43 the start is
+granted as in revision A.
 
 The age of 43 follows from the worst case of each step between edge T and the
-first request.
+first request at three rounds a pass. It is also 43 at two rounds, where a
+phase takes a line every 12 cycles and two steps are longer.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - edges
+     - edges at three rounds
+     - edges at two rounds
      - reason
    * - crossing, from C until the core holds the request
+     - 2
      - 2
      - the synchronizer's second flop loads at C + 1, or at C + 2 when the
        first resolves late
    * - refresh end, from A until the sweep is eligible
      - 10
+     - 14
      - the acceptance reaches the sequencer at A + 1 (a failed last line
        retires there instead), the refresh's closing slot is granted at
-       A + 2, or at A + 8 when both phases were granted at A and A + 1, and
-       the refresh ends two edges after its grant
+       A + 2, or at A + 8 (A + 12 at two rounds) when both phases were
+       granted at A and A + 1, and the refresh ends two edges after its grant
    * - age
+     - 43
      - 43
      - one edge of age for each edge of eligibility
    * - priority to grant
      - 7
+     - 11
      - the first grant edge after the age reaches 43, and at most 6 more
-       edges to a free slot, since each phase takes a line at most every
-       8 cycles, so the latest grants before priority are at the edges 2 and
-       1 before it
+       edges to a free slot (10 at two rounds), since each phase takes a line
+       at most every 8 cycles (12), so the latest grants before priority are
+       at the edges 2 and 1 before it
    * - grant to first request
+     - 4
      - 4
      - lookup at the grant + 1, the start decided in the modify stage and in
        effect at + 2, the line's probe of tagged writes at + 3, and
        ``mc_rf_valid`` at + 4
 
-From a refresh end the steps give 10 + 43 + 7 + 4 = 64 cycles, so 43 is the
-largest age that meets the bound. From a request they give 2 + 43 + 7 + 4 = 56
-cycles, 55 in simulation. Priority at age 63 would start the sweep at edge 72
-after it became eligible (63 + 7 + 2) and make its first request at edge 74.
+From a refresh end the steps give 10 + 43 + 7 + 4 = 64 cycles at three rounds
+a pass, so 43 is the largest age that meets the bound. From a request they
+give 2 + 43 + 7 + 4 = 56 cycles, 55 in simulation. Priority at age 63 would
+start the sweep at edge 72 after it became eligible (63 + 7 + 2) and make its
+first request at edge 74. At two rounds the steps give 14 + 43 + 11 + 4 = 72
+cycles from a refresh end and 2 + 43 + 11 + 4 = 60 from a request, which is
+why the bound is 72 there.
 
 The edges of T that a commit or the previous sweep sets are placed so that the
-sweep is eligible within 10 cycles of them, as after a refresh end. The ring
+sweep is eligible within 10 cycles of them, as after a refresh end at three
+rounds. The ring
 sees the end of a commit and clears ``STATUS.commit_pending`` at the third
 ``clk_ring`` edge after ``mc_rd_ready`` rises, or at the fourth when a
 synchronizer resolves late. A request that the core holds is eligible within
@@ -711,7 +743,8 @@ the ring held back is passed on at the next ring edge, the fifth at the
 latest, and the core holds it at most 2 edges after the edge that T counts.
 The handshake of the previous request ends by the eighth ``clk_ring`` edge
 after its start or refusal was decided. A start is decided at least 2 cycles
-before its first request and a refusal at most 62 cycles after its own T, so a
+before its first request and a refusal at most 62 cycles after its own T (70
+at two rounds), so a
 request that waited for the handshake is also held at most 2 edges after T.
 
 Order rule
@@ -732,22 +765,23 @@ is decided. The start is decided in its modify stage, where it starts the sweep
 or refuses it at the last epoch (fault of kind 4, see Refresh). The sweep takes
 priority at once when the refresh ahead ends, so its start is decided within 8
 cycles of that end and its first request comes within 10 cycles of it, 20
-cycles after edge A. A write is decided two edges after its grant, and a
-refresh ends two edges after its closing slot is granted. A write granted at
-the edge after the closing slot of the refresh ahead would be decided one edge
-after that end, so no write is granted at that edge, although a read may be.
-The closing slot holds its MAC phase for 8 cycles like any other slot, so
-nothing is granted at the next edge, and from the edge after the end the
-start's priority holds back every demand grant until the start is granted. A
-write granted between the start's grant and its decision is decided after it.
-Every write is therefore decided before the end of the refresh ahead or after
-the sweep's start is decided, either as a write during that sweep (a wrap
-waits for the sweep to end) or after its refusal. Once the start is decided,
-the waiting writes are tried as at the end of a refresh. Every write that
-waited for the refresh ahead is tried, oldest first, before the next write of
-the write queue is decided. The order rule moves no write into the wait
-buffer, so the writes that do not wait keep the order of ``ee_wr`` on
-``ee_wr_done`` (see Demand writes).
+cycles after edge A. At two rounds a pass these are 12, 14 and 28 cycles. A
+write is decided two edges after its grant, and a refresh ends two edges after
+its closing slot is granted. A write granted at the edge after the closing slot
+of the refresh ahead would be decided one edge after that end, so no write is
+granted at that edge, although a read may be. The closing slot holds its MAC
+phase for 8 cycles (12 at two rounds) like any other slot, so nothing is
+granted at the next edge, and from the edge after the end the start's priority
+holds back every demand grant until the start is granted. A write granted
+between the start's grant and its decision is decided after it. Every write is
+therefore decided before the end of the refresh ahead or after the sweep's
+start is decided, either as a write during that sweep (a wrap waits for the
+sweep to end) or after its refusal. Once the start is decided, the waiting
+writes are tried as at the end of a refresh. Every write that waited for the
+refresh ahead is tried, oldest first, before the next write of the write queue
+is decided. The order rule moves no write into the wait buffer, so the writes
+that do not wait keep the order of ``ee_wr`` on ``ee_wr_done`` (see Demand
+writes).
 
 Each requested sweep that starts while a write that does not wait is held on
 ``ee_wr`` lengthens that hold by one refresh, its own, and by the slots of its
@@ -792,7 +826,7 @@ sweep's first request.
      - goal, worst over the trials
    * - ``FIGURE sweep_start_cycles``
      - S − T in ``clk_core`` cycles, with T as in Slot rule
-     - at most 64
+     - at most 64 at three rounds a pass (72 at two)
    * - ``FIGURE sweep_refreshes_ahead``
      - the number of refreshes other than the requested sweep whose first
        ``mc_rf`` request comes at C + 5 or later and before S
@@ -863,7 +897,8 @@ Requests that meet
        after the next commit, counted from its end.
    * - the requested sweep is refused at the last epoch
      - fault of kind 4 with the region's first line, decided at most 62
-       cycles after T, ``STATUS.sweep_pending`` clears, and the waiting
+       cycles after T (70 at two rounds), ``STATUS.sweep_pending`` clears,
+       and the waiting
        writes are tried as at a refresh end
 
 Resets
@@ -892,15 +927,18 @@ running.
        and sweep, ``STATUS.commit_refused``), the frame in the node
      - ``CTRL``, the core's key and base copies, the key-valid bit, traffic
 
-A core reset takes effect at the third ``clk_core`` edge after
-``rst_core_n`` falls and ends at the third edge after it rises. From then
-until a commit completes, ``mc_rd_ready`` and ``ee_wr_ready`` are low and
-every valid output of the core is low. Transfers inside the core are dropped,
-including one whose valid was raised and not yet taken. The integrity state is
+A core reset takes effect at the third ``clk_core`` edge after ``rst_core_n``
+falls and ends at the third edge after it rises. From then until a commit
+completes, ``mc_rd_ready`` and ``ee_wr_ready`` are low and every valid output
+of the core is low. Transfers inside the core are dropped, including one whose
+valid was raised and not yet taken. A neighbour whose valid into the core was
+raised before the reset and not yet taken may withdraw it when the reset takes
+effect, or hold it until the engine takes it after the next commit. Rule 3 of
+Rules for the neighbours then governs a held write. The integrity state is
 forgotten, so the engine accepts no traffic until a fresh key is committed
-(which clears the table) and the window is initialized by writes. A commit
-that was pending in the ring at a core reset is carried out after the reset,
-with the key that the ring still holds.
+(which clears the table) and the window is initialized by writes. A commit that
+was pending in the ring at a core reset is carried out after the reset, with
+the key that the ring still holds.
 
 A ring reset takes effect at the third ``clk_ring`` edge after ``rst_ring_n``
 falls and ends at the third edge after it rises. ``ring_out_frame`` is low in
@@ -935,9 +973,11 @@ The engine's behaviour above holds when the neighbours keep these rules.
    accepts that write, and returns every read that it accepted.
 2. A refresh return carries the slot that its request sent, in
    ``mc_rd_tag[5:0]``, with ``mc_rd_refresh`` high.
-3. The encryption engine writes a line at most once for each read of it,
-   with the counter and epoch that the read returned (both zero for a line it
-   has not read since the last commit).
+3. The encryption engine's first write of a line after a commit carries
+   counter and epoch zero. Every later write of the line carries the counter
+   and epoch returned by a read of the line issued after the previous write
+   of the line was reported on ``ee_wr_done``, and each such read serves at
+   most one write.
 4. The encryption engine issues no read of a line to the controller while
    its write of that line has not been reported by ``ee_wr_done``.
 5. The encryption engine takes every ``ee_rd`` transfer within a bounded time
@@ -956,7 +996,8 @@ Performance
 -----------
 
 With three rounds a pass, the MAC finishes one line every 4 cycles, 13.6 GB/s
-at 850 MHz, shared by reads, writes and the refresh. The throughput figure
+at 850 MHz, shared by reads, writes and the refresh. With two it finishes one
+every 6 cycles, 9.07 GB/s. The throughput figure
 counts demand lines between the first and the last completion of a sustained
 mix with no refresh and no back-pressure. Read-verify latency is counted from
 the edge that accepts ``mc_rd`` to the edge at which ``ee_rd_valid`` rises, on

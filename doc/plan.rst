@@ -97,23 +97,32 @@ Read-verify latency
    :header-rows: 1
 
    * - step
-     - cycles
+     - cycles at three rounds
+     - cycles at two rounds
    * - input register
+     - 1
      - 1
    * - window compare and table address register
      - 1
+     - 1
    * - table SRAM read (218 ps clock to output, typical view)
+     - 1
      - 1
    * - absorb register
      - 1
-   * - four passes of two stages
+     - 1
+   * - passes of two stages (four at three rounds, six at two)
      - 8
+     - 12
    * - tag compare register
+     - 1
      - 1
    * - output register
      - 1
-   * - total
-     - 14 (limit 15)
+     - 1
+   * - total (limit 15)
+     - 14
+     - 18
 
 Timing budgets
 --------------
@@ -270,22 +279,25 @@ package and the chip's bumps.
 
 Full-load cell power is the higher of two estimates. The sign-off power check
 simulates the final netlist through the bench's refresh run and counts the
-window from 367,000 to 390,000 ns, where demand reads and writes fill every
-MAC slot beside a sweep. Its table of instance power covers every register
-and clock pin. The vectorless estimate gives each MAC register half a toggle
-a cycle, every other register on the line's path an eighth, the keys, ring
-and fault log none, and no net more than half a toggle a cycle. On the
-release 1.2 layout (run ``release12``) the simulation gives 29.9 mW of cell power and
-the vectorless estimate 38.2 mW, so the drop check takes the vectorless
-estimate and scales it by 1.25. Shift gives every flop half a toggle at the
-200 MHz group rate, with the SRAMs idle.
+window from 367,000 to 390,000 ns, where demand reads and writes fill every MAC
+slot beside a sweep. Its table of instance power covers every register and
+clock pin. The vectorless estimate gives each MAC register half a toggle a
+cycle, every other register on the line's path an eighth, the keys, ring and
+fault log none, and no net more than half a toggle a cycle. On the release 1.2
+layout (run ``release12``) the simulation gives 29.9 mW of cell power and the
+vectorless estimate 38.2 mW, so the drop check takes the vectorless estimate
+and scales it by 1.25. Shift gives every flop half a toggle at the 200 MHz
+group rate, with the SRAMs idle.
 
 Refresh cost
 ------------
 
-A refresh checks and re-tags 16,383 lines in two slots each. At every slot it
-takes 16,383 x 2 x 4 = 131,064 cycles (154 us), and at a quarter of the slots
-under full demand 524,256 cycles (617 us), or 32 cycles a line.
+A refresh checks and re-tags 16,383 lines in two slots each. At three rounds
+a pass, with a slot every 4 cycles, it takes 16,383 x 2 x 4 = 131,064 cycles
+(154 us) at every slot, and at a quarter of the slots under full demand
+524,256 cycles (617 us), or 32 cycles a line. At two rounds, with a slot every
+6 cycles, it takes 196,596 cycles (231 us) and 786,384 cycles (925 us), or 48
+cycles a line.
 
 Waiting writes
 --------------
@@ -293,22 +305,23 @@ Waiting writes
 A write waits for one of three reasons while a refresh runs. A write of a
 window line waits until the line's write-back is accepted, which takes at most
 the 64 lines of the window at the refresh's pace, about 2,000 cycles under full
-demand. A wrapping write of an old line of the refreshing region waits until
-the sweep has passed its line, and a wrapping write of a new line or of another
-region waits until the refresh ends. Either of the last two can take a whole
-refresh. With an in-order write port every later write would wait as long.
+demand at three rounds a pass and 3,000 at two. A wrapping write of an old line
+of the refreshing region waits until the sweep has passed its line, and a
+wrapping write of a new line or of another region waits until the refresh ends.
+Either of the last two can take a whole refresh. With an in-order write port
+every later write would wait as long.
 
 Waiting writes are therefore set aside in a wait buffer, and later writes of
 other lines pass them. The buffer is sized for traffic in which at most two
 wraps of each kind overlap one refresh, twice the two cases that the Design
 review lists: a second line of the refreshing region at counter 255 and a wrap
-in a second region. Writes of window lines also take entries, but each for at
-most about 2,000 cycles. That gives four entries. An entry holds the line's
-data, address, counter, tag field, wrap flag and state in 612 flops, so the
-buffer adds 2,448 scan flops (about 900 um²) and wider multiplexers on the
-modify and output paths. With the window compare as well, the netlist has
-69,361 cells and 21,373 flops (60,496 and 18,833 at the freeze), and its
-scan netlist fills 57.4% of the frozen core, against 52.9% at the freeze.
+in a second region. Writes of window lines also take entries, but each only for
+that long. That gives four entries. An entry holds the line's data, address,
+counter, tag field, wrap flag and state in 612 flops, so the buffer adds 2,448
+scan flops (about 900 um²) and wider multiplexers on the modify and output
+paths. With the window compare as well, the netlist has 69,361 cells and 21,373
+flops (60,496 and 18,833 at the freeze), and its scan netlist fills 57.4% of
+the frozen core, against 52.9% at the freeze.
 
 While four writes wait, the next write is not decided and the write queue
 fills behind it, so ``ee_wr`` stops. The port then takes one write each time an
@@ -316,42 +329,46 @@ entry leaves. An entry that waits for its line leaves at the latest when the
 refresh ends, and when it ends the oldest waiting wrap starts the next refresh
 and leaves too. A write that does not wait is therefore held for at most the
 rest of the running refresh, plus one whole refresh for each waiting wrap
-beyond four ahead of it. With four or fewer writes waiting, ``ee_wr`` keeps
-the rate of the writes that do not wait.
+beyond four ahead of it. While at most three writes wait, ``ee_wr`` keeps the
+rate of the writes that do not wait.
 
 Revision B lets a requested sweep start ahead of waiting wraps, once for each
 request (Interface specification, section Sweep start in revision B). Each
 requested sweep that starts while a write is held therefore adds one refresh,
 of 16,384 lines, to the hold, and a few slots. Demand is granted no slot for at
-most 7 cycles while the start has priority, and the start then takes one slot.
-At the end of a refresh ahead no write is granted at the edge after the
-closing slot's grant, and a read may take that slot instead. The writes that
-waited for the refresh ahead are then tried in the order of revision A, behind
-the start's slot, which holds its MAC phase for 8 cycles, and the write queue
-follows them. Under demand the cycles that these slots cost depend on the slot
-pattern, so the added hold is stated in refreshes and slots.
+most 7 cycles (11 at two rounds a pass) while the start has priority, and the
+start then takes one slot. At the end of a refresh ahead no write is granted at
+the edge after the closing slot's grant, and a read may take that slot instead.
+The writes that waited for the refresh ahead are then tried in the order of
+revision A, behind the start's slot, which holds its MAC phase for 8 cycles (12
+at two rounds), and the write queue follows them. Under demand the cycles that
+these slots cost depend on the slot pattern, so the added hold is stated in
+refreshes and slots.
 
-The length of a refresh in cycles depends on the controller. A refresh of
-16,384 lines takes 16,384 x 9 = 147,456 cycles with no demand and 524,288
-cycles (617 us) at one slot in four, and one of 16,383 lines 147,447 and
-524,256 cycles, as long as the window of 64 lines never holds the sweep back.
-That needs each line's write-back to be accepted within 64 x 9 = 576 cycles of
-its refresh request with no demand, and within 64 x 32 = 2,048 cycles at one
-slot in four. The cycle figures therefore hold when every refresh read is
-returned and taken on ``mc_rd`` within 448 cycles of its request and
+The length of a refresh in cycles depends on the controller. At three rounds a
+pass a refresh of 16,384 lines takes 16,384 x 9 = 147,456 cycles with no demand
+and 524,288 cycles (617 us) at one slot in four, and one of 16,383 lines
+147,447 and 524,256 cycles, as long as the window of 64 lines never holds the
+sweep back. That needs each line's write-back to be accepted within 64 x 9 =
+576 cycles of its refresh request with no demand, and within 64 x 32 = 2,048
+cycles at one slot in four. The cycle figures therefore hold when every refresh
+read is returned and taken on ``mc_rd`` within 448 cycles of its request and
 ``mc_wr_ready`` is never held low, which leaves 128 cycles for the line's
-check, re-tag and write-back. A slower controller sets the pace at 64 lines
-for each round trip, so returns 4,000 cycles after their request stretch a
-sweep to about 16,384 x 4,000 / 64 = 1.02 million cycles.
+check, re-tag and write-back. At two rounds the same figures are 16,384 x 13 =
+212,992 and 786,432 cycles (925 us), 212,979 and 786,384 cycles for 16,383
+lines, and 64 x 13 = 832 and 64 x 48 = 3,072 cycles, so a return within 448
+cycles leaves 384 cycles for the line. A slower controller sets the pace at 64
+lines for each round trip, so returns 4,000 cycles after their request stretch
+a sweep to about 16,384 x 4,000 / 64 = 1.02 million cycles.
 
-A hot page whose 64 lines reach counter 255 together and are written in
-address order shows the pace of a full buffer. The first write wraps, the next
-four fill the buffer with old lines at the front of the sweep, and each later
-write of the page waits until the oldest of them is new. Every write behind
-them, of any line, then moves at the refresh's pace of one line in 32 cycles,
-for about 60 x 32 = 1,920 cycles. If a later line of the page wraps first, the
-lines below it lie at the end of the sweep and hold the buffer for almost the
-whole refresh.
+A hot page whose 64 lines reach counter 255 together and are written in address
+order shows the pace of a full buffer. The first write wraps, the next four
+fill the buffer with old lines at the front of the sweep, and each later write
+of the page waits until the oldest of them is new. Every write behind them, of
+any line, then moves at the refresh's pace of one line in 32 cycles, for about
+60 x 32 = 1,920 cycles (48 and 2,880 at two rounds a pass). If a later line of
+the page wraps first, the lines below it lie at the end of the sweep and hold
+the buffer for almost the whole refresh.
 
 A write's decision is made in its modify stage, so a write that is turned
 back has used a slot. A waiting write is tried again only once its line is new
@@ -416,16 +433,16 @@ flag stays set.
 The hold on write decisions adds nothing to ``mie_write_path``. From the edge
 after the refresh ahead ends, ``start_priority`` holds every demand grant back
 until the start is granted, and the refresh's closing slot keeps its phase busy
-in ``grant_history`` for 8 cycles. The only write that could still be decided
-inside the hold is one granted at the edge after the closing slot's grant,
-which would be decided one edge after the refresh ends, and ``ahead_closing``
-refuses that grant. No write is turned back into the wait buffer, so the
-waiting writes are tried as at any refresh end once the start is decided, and
-the write queue keeps its order. ``start_request`` is low from the start's
-grant to its decision, and a write granted then is decided after the start. The
-places where the order rule stands aside come from ``start_request`` itself,
-which is low while a commit holds sweeps, while the clear runs, while the key
-is invalid and once ``sweep_request`` falls. While the flag is set,
+in ``grant_history`` for 8 cycles (12 at two rounds). The only write that could
+still be decided inside the hold is one granted at the edge after the closing
+slot's grant, which would be decided one edge after the refresh ends, and
+``ahead_closing`` refuses that grant. No write is turned back into the wait
+buffer, so the waiting writes are tried as at any refresh end once the start is
+decided, and the write queue keeps its order. ``start_request`` is low from the
+start's grant to its decision, and a write granted then is decided after the
+start. The places where the order rule stands aside come from ``start_request``
+itself, which is low while a commit holds sweeps, while the clear runs, while
+the key is invalid and once ``sweep_request`` falls. While the flag is set,
 ``ahead_closing`` also refuses one write grant at the end of a refresh that
 ends while the rule stands aside, which costs that write a slot.
 

@@ -817,10 +817,12 @@ revision B alone. They come from the revision B runs, 29 from ``pipeline_b``
 and the others from the message model, and all but 29 follow
 counterexamples. Cases 31 to 35 hold for revision B too and check the timing
 rules of the Interface specification, section Sweep start in revision B, which
-no model covers. T is the edge that its Slot rule defines. Region C has lines
-C0 and C1, and region D is one more region. In revision B case 19 ends in
-another order: B0's wrap starts the refresh of B ahead of the requested sweep,
-the sweep starts when that refresh ends, and A0's wrap starts last.
+no model covers. T is the edge that its Slot rule defines. Cycle figures in
+the cases are those of three rounds a pass, with which the bench runs. Region
+C has lines C0 and C1, and region D is one more region. In revision B case 19
+ends in another order: B0's wrap starts the refresh of B ahead of the
+requested sweep, the sweep starts when that refresh ends, and A0's wrap starts
+last.
 
 1. **Write waits while a verified read is held.** Read A0, and have the
    controller accept it and hold the return. Request a sweep of region A and
