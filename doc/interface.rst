@@ -226,7 +226,8 @@ and 18 at two, which misses that limit. ``mc_rd_ready`` falls only while the
 read queue is full (the encryption engine holding ``ee_rd_ready`` low, or
 returns arriving faster than one a slot), while the engine has no valid key,
 while a commit is being carried out, and during a core reset. The read queue
-holds four demand returns, and refresh returns take no entry.
+holds four demand returns beside the one in the ``ee_rd`` register, and refresh
+returns take no entry.
 
 Demand writes
 -------------
@@ -577,30 +578,51 @@ and address, and ``STATUS.epoch_exhausted``.
 Faults and interrupt
 --------------------
 
+A fault is counted at the edge at which the core's fault count takes its new
+value. The table gives the latest such edge, counted from an event at the ports
+or from the end of the refresh. A refresh ends two edges after its closing slot
+is granted. When the last of its lines to be retired is written back, it ends 4
+to 10 edges after edge A at three rounds a pass, and 4 to 14 at two (edge A and
+the steps are those of section Sweep start in revision B, Slot rule). When that
+line fails its check, the refresh ends after the fault of kind 2, however long
+after edge A the controller returns the line.
+
 .. list-table::
    :header-rows: 1
 
    * - kind
      - cause
      - address logged
+     - counted at the latest
    * - 1
      - tag mismatch on a demand read
      - the line
+     - the edge at which the line is loaded into the ``ee_rd`` register, so
+       at least one edge before its ``ee_rd`` transfer
    * - 2
      - a swept line failed its check
      - the line
+     - 4 edges before its refresh ends
    * - 3
      - digest fault at the end of a refresh
      - the region's first line
+     - the edge after its refresh ends, so at most 11 edges after edge A at
+       three rounds a pass and 15 at two when its last line is written back
    * - 4
      - epoch exhausted (a wrap or a sweep at epoch 2^24 − 1)
      - the line, or the region's first line for a sweep
+     - for a wrap, the edge at which its ``ee_wr_done`` rises, and for a
+       sweep, the edge after its refusal is decided
    * - 5
      - a write whose epoch is ahead of its line's
      - the line
+     - the edge at which its ``ee_wr_done`` rises
 
-``irq_fault`` is high while ``FAULT_COUNT`` is not zero and
-``CTRL.interrupt_enable`` is set. It is a ``clk_core`` output.
+``irq_fault`` is high while the core's fault count is not zero and
+``CTRL.interrupt_enable`` is set. It changes at the same edge as the count, so
+it rises at the edge at which the first fault after a clear is counted, and
+``FAULT_COUNT`` shows the count in the ring as Register ring states. It is a
+``clk_core`` output.
 
 Sweep start in revision B
 -------------------------
