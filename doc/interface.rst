@@ -222,12 +222,14 @@ counter field of the return and ``ee_rd_epoch`` the epoch used for the check.
 
 On an idle engine ``ee_rd_valid`` rises at most 15 rising edges after the edge
 that accepted the return. The pipeline takes 14 edges at three rounds a pass,
-and 18 at two, which misses that limit. ``mc_rd_ready`` falls only while the
-read queue is full (the encryption engine holding ``ee_rd_ready`` low, or
-returns arriving faster than one a slot), while the engine has no valid key,
-while a commit is being carried out, and during a core reset. The read queue
-holds four demand returns beside the one in the ``ee_rd`` register, and refresh
-returns take no entry.
+and 18 at two, which misses that limit. ``mc_rd_ready`` falls only while at
+least three demand returns wait in the read queue (the encryption engine
+holding ``ee_rd_ready`` low, or returns arriving faster than one a slot), while
+the engine has no valid key, while a commit is being carried out, and during a
+core reset. The read queue holds four demand returns beside the one in the
+``ee_rd`` register, and refresh returns take no entry. A demand return waits in
+it from the edge after the one that takes it until the edge that loads it into
+the ``ee_rd`` register.
 
 Demand writes
 -------------
@@ -573,7 +575,10 @@ a cycle when no demand write asks for a slot and no write waits, so a steady
 stream of writes, or of wraps in other regions, can hold a sweep request back
 for as long as it lasts. Revision B bounds that wait (see Sweep start in
 revision B). ``CMD.fault clear`` clears ``FAULT_COUNT``, the first fault's kind
-and address, and ``STATUS.epoch_exhausted``.
+and address, and ``STATUS.epoch_exhausted``. A fault clear takes effect at a
+``clk_core`` edge within 7 ``clk_ring`` cycles of the ``clk_ring`` edge that
+takes the data word of its ``CMD`` write, and ``irq_fault`` falls at that edge
+unless a fault is counted at it.
 
 Faults and interrupt
 --------------------
